@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# compare_traces.py: first port difference between two trace folders
+# ----------------------------------------------------------------------------
+
+import argparse
+import gzip
+import sys
+from pathlib import Path
+
+DOMAINS = {"c": "clk", "r": "ring_clk"}
+
+
+def open_trace(path):
+    return gzip.open(path, "rt") if path.suffix == ".gz" else open(path)
+
+
+def samples(path):
+    """Yields (time, domain, cycle, {port: value}) in file order, and finally (time, 'end', counts, {})."""
+    key, changes = None, {}
+    with open_trace(path) as lines:
+        for line in lines:
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            if fields[1] == "end":
+                if key:
+                    yield (*key, changes)
+                yield int(fields[0]), "end", (int(fields[2]), int(fields[3])), {}
+                return
+            sample = (int(fields[0]), fields[1], int(fields[2]))
+            if sample != key:
+                if key:
+                    yield (*key, changes)
+                key, changes = sample, {}
+            changes[fields[3]] = fields[4]
+    if key:
+        yield (*key, changes)
+    yield None, "end", None, {}
+
+
+def compare(first, second):
+    """None if the traces agree, else a description of the first difference."""
+    state = ({}, {})
+    streams = (samples(first), samples(second))
+    heads = [next(streams[0]), next(streams[1])]
+    while True:
+        if heads[0][1] == "end" and heads[1][1] == "end":
+            if heads[0][2] != heads[1][2]:
+                return f"the runs end differently: {heads[0][2]} and {heads[1][2]} (clk, ring_clk) cycles"
+            return None
+        # the next sample point in time, from either trace
+        order = [(head[0] if head[1] != "end" else float("inf"), head[1] != "c") for head in heads]
+        point = min(order)
+        taken = [order[side] == point for side in (0, 1)]
+        side = 0 if taken[0] else 1
+        when, domain, cycle = heads[side][0], heads[side][1], heads[side][2]
+        touched = set()
+        for index in (0, 1):
+            if taken[index]:
+                state[index].update(heads[index][3])
+                touched |= set(heads[index][3])
+                heads[index] = next(streams[index])
+        for port in sorted(touched):
+            values = (state[0].get(port), state[1].get(port))
+            if values[0] != values[1]:
+                return (f"{DOMAINS[domain]} cycle {cycle} (time {when} ps), port {port}: "
+                        f"{values[0]} in {first.parent.name}, {values[1]} in {second.parent.name}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare two folders of port traces run by run.")
+    parser.add_argument("first", help="folder of traces")
+    parser.add_argument("second", help="folder of traces")
+    arguments = parser.parse_args()
+
+    folders = [Path(arguments.first), Path(arguments.second)]
+    names = [{path.name.split(".trace")[0]: path for path in folder.glob("*.trace*")} for folder in folders]
+    differences = 0
+    for name in sorted(names[0].keys() | names[1].keys()):
+        if name not in names[0] or name not in names[1]:
+            print(f"{name}: only in {folders[0] if name in names[0] else folders[1]}")
+            differences += 1
+            continue
+        found = compare(names[0][name], names[1][name])
+        if found:
+            print(f"{name}: differs at {found}")
+            differences += 1
+        else:
+            print(f"{name}: same")
+    if not names[0] and not names[1]:
+        print("no traces found")
+        return 2
+    print(f"{differences} of {len(names[0].keys() | names[1].keys())} runs differ")
+    return 1 if differences else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# record_traces.py: records the port trace of every testbench run
+# ----------------------------------------------------------------------------
+
+import argparse
+import concurrent.futures
+import gzip
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+
+# Runs of the testbench, used when the checkout has no design.json listing them
+RUNS = [
+    "+test=workload",
+    "+test=backpressure +seed=2",
+    "+test=axi_random +seed=3",
+    "+test=splits +seed=4",
+    "+test=freelist +seed=5",
+    "+test=batch_sizes +seed=6",
+    "+test=reset_start +seed=7 +verilator+rand+reset+2",
+    "+test=reset_core +seed=8",
+    "+test=reset_ring +seed=9",
+    "+test=reset_both +seed=10",
+    "+test=ring_cut +seed=11",
+    "+test=ring +seed=12",
+]
+PERIOD_NS = "1.111"
+KIT_MODELS = ["fakeram_256x64.v", "fakeram7_256x32.v"]
+
+
+def run_list(root):
+    design = root / "design.json"
+    if design.is_file():
+        plusargs = json.loads(design.read_text()).get("bench", {}).get("plusargs")
+        if plusargs:
+            return [" ".join(entry) if isinstance(entry, list) else entry for entry in plusargs]
+    return RUNS
+
+
+def run_name(plusargs):
+    return re.sub(r"[^\w.,=+-]", "_", ",".join(word[1:] for word in shlex.split(plusargs)))
+
+
+def kit_models(build):
+    """The kit's SRAM models with plain overwrite: as shipped they OR each write into the old word."""
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog"
+    models = []
+    for name in KIT_MODELS:
+        text = (platform / name).read_text()
+        fixed = re.sub(r"(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;", r"\1;", text)
+        if fixed == text:
+            sys.exit(f"record_traces: no OR write found in {platform / name}")
+        (build / name).write_text(fixed)
+        models.append(build / name)
+    return models
+
+
+def build_bench(root, build):
+    build.mkdir(parents=True, exist_ok=True)
+    sources = sorted((root / "rtl").glob("*.v"))
+    sources += [root / "tb" / "models" / "fakeram7_64x256.v", *kit_models(build)]
+    sources += sorted((root / "tb").glob("*.sv")) + [root / "tests" / "trace" / "rapla_trace_top.sv"]
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--x-assign", "unique", "--x-initial", "unique",
+               "--top-module", "rapla_trace_top", f"-I{root / 'rtl'}", "--Mdir", str(build / "obj"),
+               "-o", "trace_bench", "-j", str(os.cpu_count() or 4), *map(str, sources)]
+    log = build / "build.log"
+    with open(log, "w") as output:
+        done = subprocess.run(command, cwd=root, stdout=output, stderr=subprocess.STDOUT)
+    if done.returncode:
+        sys.exit(f"record_traces: the build failed, see {log}")
+    return build / "obj" / "trace_bench"
+
+
+def record(program, root, out, plusargs):
+    name = run_name(plusargs)
+    trace = out / f"{name}.trace"
+    log = out / f"{name}.log"
+    command = [str(program), *shlex.split(plusargs), f"+period_ns={PERIOD_NS}", f"+trace_file={trace}"]
+    with open(log, "w") as output:
+        subprocess.run(command, cwd=root, stdout=output, stderr=subprocess.STDOUT, timeout=1800)
+    with open(trace, "rb") as plain, gzip.open(f"{trace}.gz", "wb", compresslevel=3) as packed:
+        packed.write(plain.read())
+    trace.unlink()
+    lines = [line.strip() for line in log.read_text().splitlines() if line.startswith("BENCH PASS") or line.startswith("BENCH FAIL")]
+    return name, lines[-1] if lines else "no verdict"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Build the testbench with a port-trace wrapper and record every run.")
+    parser.add_argument("out", help="folder for the traces, one NAME.trace.gz and NAME.log per run")
+    parser.add_argument("--root", default=str(ROOT), help="checkout to build (default: the one holding this script)")
+    parser.add_argument("--build", help="build folder (default: OUT/build)")
+    parser.add_argument("--jobs", type=int, default=os.cpu_count() or 4, help="runs at a time")
+    arguments = parser.parse_args()
+
+    root = Path(arguments.root).resolve()
+    out = Path(arguments.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    build = Path(arguments.build).resolve() if arguments.build else out / "build"
+    program = build_bench(root, build)
+    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+        results = list(pool.map(lambda plusargs: record(program, root, out, plusargs), run_list(root)))
+    for name, verdict in results:
+        print(f"{name:60s} {verdict}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
