@@ -43,7 +43,6 @@ module rapla_asm_tb;
   string       case_name  = "";
   logic [39:0] edge_base  = '0;
   logic [39:0] pool_base  = '0;
-  logic [39:0] shift      = '0;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -415,9 +414,9 @@ module rapla_asm_tb;
     end
     u_host.item_count    = int'(params[0]);
     u_host.summary_count = int'(eco ? params[7] : params[6]);
-    edge_base = params[2][39:0] + shift;
-    pool_base = params[3][39:0] + shift;
-    u_memory.window_base   = params[4][39:0] + shift;
+    edge_base = params[2][39:0];
+    pool_base = params[3][39:0];
+    u_memory.window_base   = params[4][39:0];
     u_memory.window_blocks = int'(params[5]);
     reload_window();
   endtask
@@ -714,24 +713,57 @@ module rapla_asm_tb;
   // Runs
   // --------------------------------------------------------------------------
 
-  task automatic run_workload();
+  // Cycles from the first accepted update of batch 2 to that of batch 10, per 1,000 updates.
+  task automatic report_rate(input string figure_name);
     real figure;
+    if (u_host.batches_started < 11) begin
+      fail($sformatf("case %s has fewer than eleven batches", case_name));
+      return;
+    end
+    figure = real'(u_host.first_update_cycle[10] - u_host.first_update_cycle[2]) * 1000.0 / 8192.0;
+    $display("BENCH NOTE case %s: first update of batch 2 at cycle %0d, of batch 10 at cycle %0d",
+             case_name, u_host.first_update_cycle[2], u_host.first_update_cycle[10]);
+    $display("BENCH NOTE cycles with a record offered and upd_ready low %0d, held by H1 %0d, held by H2 %0d",
+             u_host.cycles_unready, u_host.cycles_pointer_hold, u_host.cycles_batch_hold);
+    for (int k = 0; k < u_host.batches_started && k < 12; k++) begin
+      $display("BENCH NOTE batch %2d: first update %6d, last update %6d, summary %6d",
+               k, u_host.first_update_cycle[k], u_host.last_update_cycle[k], u_host.summary_cycle[k]);
+    end
+    $display("FIGURE %s %0.3f", figure_name, figure);
+  endtask
+
+  // A core reset, then the next case on freshly committed bases.
+  task automatic restart_case(input string name);
+    busy_check         = 1'b0;
+    u_host.enable      = 1'b0;
+    u_host.batch_limit = 0;
+    fork
+      pulse_core_reset(20);
+      begin
+        repeat (5) @(posedge clk);
+        restart_host();
+      end
+    join
+    load_case(name);
+    u_host.enable = 1'b1;
+    configure(edge_base, pool_base);
+    busy_check         = 1'b1;
+    u_host.batch_limit = 1 << 30;
+  endtask
+
+  // The throughput workload, then the chain-heavy mix after a core reset. The measured window of
+  // the first phase is printed in ns for the power analysis.
+  task automatic run_workload();
     start_case("workload", 20, 6);
     finish_case();
-    if (u_host.batches_started < 11) begin
-      fail("the workload has fewer than eleven batches");
-    end else begin
-      figure = real'(u_host.first_update_cycle[10] - u_host.first_update_cycle[2]) * 1000.0 / 8192.0;
-      $display("BENCH NOTE first update of batch 2 at cycle %0d, of batch 10 at cycle %0d",
-               u_host.first_update_cycle[2], u_host.first_update_cycle[10]);
-      $display("BENCH NOTE cycles with a record offered and upd_ready low %0d, held by H1 %0d, held by H2 %0d",
-               u_host.cycles_unready, u_host.cycles_pointer_hold, u_host.cycles_batch_hold);
-      for (int k = 0; k < u_host.batches_started && k < 12; k++) begin
-        $display("BENCH NOTE batch %2d: first update %6d, last update %6d, summary %6d",
-                 k, u_host.first_update_cycle[k], u_host.last_update_cycle[k], u_host.summary_cycle[k]);
-      end
-      $display("FIGURE cycles_per_kupdate %0.3f", figure);
+    report_rate("cycles_per_kupdate");
+    if (u_host.batches_started >= 11) begin
+      $display("FIGURE workload_from_ns %0.1f", real'(u_host.first_update_cycle[2]) * period_ns);
+      $display("FIGURE workload_to_ns %0.1f", real'(u_host.first_update_cycle[10]) * period_ns);
     end
+    restart_case("workload_chains");
+    finish_case();
+    report_rate("chain_cycles_per_kupdate");
   endtask
 
   task automatic run_plain(input string name);
@@ -871,6 +903,7 @@ module rapla_asm_tb;
     logic [31:0] counts_end    [8];
     logic [39:0] far_edge;
     logic [39:0] far_pool;
+    logic [39:0] written;
 
     load_case("ring");
     u_host.batch_limit = 0;
@@ -950,9 +983,8 @@ module rapla_asm_tb;
       end
     end
 
-    // a core reset alone takes the bases from the ring registers
+    // a core reset alone brings back the last commit, not the registers written after it
     busy_check = 1'b0;
-    shift = SHIFT;
     load_case("ring");
     fork
       pulse_core_reset(20);
@@ -961,8 +993,36 @@ module rapla_asm_tb;
         restart_host();
       end
     join
+    written = edge_base + SHIFT;
+    u_ring.expect_register(REG_EDGE_LO, {written[31:6], 6'd0});
     busy_check = 1'b1;
     finish_case();
+    u_ring.expect_register(REG_CONFIG, 32'd2);
+
+    // a ring reset forgets the commit, so a core reset after it brings zero bases
+    pulse_ring_reset(RING_MIN);
+    @(posedge ring_clk);
+    u_ring.flush();
+    u_ring.expect_register(REG_EDGE_LO, 32'd0);
+    u_ring.expect_register(REG_POOL_LO, 32'd0);
+    u_ring.expect_register(REG_CONFIG, 32'd0);
+    busy_check    = 1'b0;
+    u_host.enable = 1'b0;
+    fork
+      pulse_core_reset(20);
+      begin
+        repeat (5) @(posedge clk);
+        restart_host();
+      end
+    join
+    load_case("ring_zero");
+    if (edge_base != 40'd0 || pool_base != 40'd0) begin
+      fail("case ring_zero does not have zero bases");
+    end
+    u_host.enable = 1'b1;
+    busy_check    = 1'b1;
+    finish_case();
+    u_ring.expect_register(REG_CONFIG, 32'd2);
   endtask
 
   // --------------------------------------------------------------------------

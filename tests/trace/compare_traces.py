@@ -5,6 +5,7 @@
 
 import argparse
 import gzip
+import hashlib
 import sys
 from pathlib import Path
 
@@ -39,6 +40,30 @@ def samples(path):
     yield None, "end", None, {}
 
 
+def digest(path):
+    """(clk cycles, ring_clk cycles, SHA-256 of the uncompressed trace); cycles are None without an end line."""
+    hasher, cycles = hashlib.sha256(), (None, None)
+    with open_trace(path) as lines:
+        for line in lines:
+            hasher.update(line.encode())
+            fields = line.split()
+            if len(fields) == 4 and fields[1] == "end":
+                cycles = (int(fields[2]), int(fields[3]))
+    return (*cycles, hasher.hexdigest())
+
+
+def traces(folder):
+    return {path.name.split(".trace")[0]: path for path in Path(folder).glob("*.trace*")}
+
+
+def list_digests(folder):
+    found = traces(folder)
+    for name in sorted(found):
+        clk_cycles, ring_cycles, value = digest(found[name])
+        print(f"{name:48s} {clk_cycles} {ring_cycles} {value}")
+    return 0 if found else 2
+
+
 def compare(first, second):
     """None if the traces agree, else a description of the first difference."""
     state = ({}, {})
@@ -69,13 +94,16 @@ def compare(first, second):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare two folders of port traces run by run.")
+    parser = argparse.ArgumentParser(description="Compare two folders of port traces run by run, or list the "
+                                                 "clk and ring_clk cycles and SHA-256 of each trace in one folder.")
     parser.add_argument("first", help="folder of traces")
-    parser.add_argument("second", help="folder of traces")
+    parser.add_argument("second", nargs="?", help="folder of traces to compare with")
     arguments = parser.parse_args()
 
+    if arguments.second is None:
+        return list_digests(arguments.first)
     folders = [Path(arguments.first), Path(arguments.second)]
-    names = [{path.name.split(".trace")[0]: path for path in folder.glob("*.trace*")} for folder in folders]
+    names = [traces(folder) for folder in folders]
     differences = 0
     for name in sorted(names[0].keys() | names[1].keys()):
         if name not in names[0] or name not in names[1]:

@@ -15,6 +15,9 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from compare_traces import digest  # noqa: E402
 
 # Runs of the testbench, used when the checkout has no design.json listing them
 RUNS = [
@@ -44,6 +47,15 @@ def run_list(root):
     return RUNS
 
 
+def rtl_sources(root):
+    design = root / "design.json"
+    if design.is_file():
+        files = json.loads(design.read_text()).get("files")
+        if files:
+            return [root / name for name in files]
+    return sorted((root / "rtl").glob("*.v"))
+
+
 def run_name(plusargs):
     return re.sub(r"[^\w.,=+-]", "_", ",".join(word[1:] for word in shlex.split(plusargs)))
 
@@ -64,7 +76,7 @@ def kit_models(build):
 
 def build_bench(root, build):
     build.mkdir(parents=True, exist_ok=True)
-    sources = sorted((root / "rtl").glob("*.v"))
+    sources = rtl_sources(root)
     sources += [root / "tb" / "models" / "fakeram7_64x256.v", *kit_models(build)]
     sources += sorted((root / "tb").glob("*.sv")) + [root / "tests" / "trace" / "rapla_trace_top.sv"]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--x-assign", "unique", "--x-initial", "unique",
@@ -85,11 +97,13 @@ def record(program, root, out, plusargs):
     command = [str(program), *shlex.split(plusargs), f"+period_ns={PERIOD_NS}", f"+trace_file={trace}"]
     with open(log, "w") as output:
         subprocess.run(command, cwd=root, stdout=output, stderr=subprocess.STDOUT, timeout=1800)
-    with open(trace, "rb") as plain, gzip.open(f"{trace}.gz", "wb", compresslevel=3) as packed:
-        packed.write(plain.read())
+    # No name or time in the gzip header, so that equal traces give equal files.
+    with open(trace, "rb") as plain, open(f"{trace}.gz", "wb") as raw:
+        with gzip.GzipFile(filename="", mode="wb", fileobj=raw, compresslevel=3, mtime=0) as packed:
+            packed.write(plain.read())
     trace.unlink()
     lines = [line.strip() for line in log.read_text().splitlines() if line.startswith("BENCH PASS") or line.startswith("BENCH FAIL")]
-    return name, lines[-1] if lines else "no verdict"
+    return name, lines[-1] if lines else "no verdict", digest(Path(f"{trace}.gz"))
 
 
 def main():
@@ -107,8 +121,9 @@ def main():
     program = build_bench(root, build)
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
         results = list(pool.map(lambda plusargs: record(program, root, out, plusargs), run_list(root)))
-    for name, verdict in results:
-        print(f"{name:60s} {verdict}")
+    print(f"{'run':48s} {'verdict':12s} {'clk':>8s} {'ring_clk':>8s} sha256 of the uncompressed trace")
+    for name, verdict, (clk_cycles, ring_cycles, value) in results:
+        print(f"{name:48s} {verdict[:12]:12s} {clk_cycles:>8} {ring_cycles:>8} {value}")
     return 0
 
 
