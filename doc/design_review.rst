@@ -12,13 +12,16 @@ could show with a failing case. The first review showed nine faults (DR-1 to
 DR-9). A second review of the plan, also by reading, gave four further cases
 (DR-10 to DR-13). The plan was fixed for each, and the fixes are part of the
 specification. Two later changes to the plan (CH-1 and CH-2) were reviewed in
-the same way.
+the same way. Three further changes (CH-3 to CH-5) came from the memory-ordering
+models and the RTL.
 
 Each row gives a short account of the failing case, its severity, the fix
 or the reason for none, and the run that covers it. Bench runs are named by
-their ``+test`` name, the Murphi models by their name under ``make model``,
-and flow runs by their stage. No run has been recorded yet, so no row is shown closed
-by a result.
+their ``+test`` name, the Murphi models by their name under ``make model``
+and the seeded fault that each catches, and flow runs by their name. Where
+no run covers a case yet, the row says so. All twelve bench runs and both
+models pass. The throughput figure misses its limit, so DR-7 and CH-1 stay
+open.
 
 2 First review
 ==============
@@ -42,7 +45,8 @@ The first review gave the nine findings in this table.
      - Each run is striped over the four banks by record, so each bank
        holds a quarter of each run and any leaf reads any run
        (specification, section 4.1).
-     - batch_sizes, workload, at the ``MERGE_WAYS`` that is built
+     - batch_sizes and workload at ``MERGE_WAYS`` = 12. The sort path unit
+       bench also runs 16 and 8 ways.
    * - DR-2
      - Write staging took four accesses per vertex through one port (park,
        merger read, result write, write engine read). At one update per
@@ -51,8 +55,8 @@ The first review gave the nine findings in this table.
      - Merged blocks go to the write channel from the merger, and write
        staging holds parked updates only (CH-2). Each staging macro sees two
        accesses per vertex.
-     - workload. The rate at one update per vertex is derived only
-       (specification, section 4.4).
+     - workload. No run covers the rate at one update per vertex yet. It is
+       derived only (specification, section 4.6).
    * - DR-3
      - 70 vertices with one insert each into full home blocks. All 64
        entries were taken by cycle 63, the oldest vertex needed a further
@@ -63,7 +67,8 @@ The first review gave the nine findings in this table.
        leaves through the output queue, and the merger waits only for its
        own read data and for the queue (specification, sections 3.3 and
        3.4).
-     - splits_chains, staging model
+     - splits (batch 0, every staging entry in use while the oldest vertex
+       splits), staging model (staging_split_needs_entry)
    * - DR-4
      - Free list empty, batch 1 needs a pointer and batch 2 fills run buffer
        A. ``upd_ready`` drops, the pointers sent next cannot enter, and pass 2
@@ -84,7 +89,10 @@ The first review gave the nine findings in this table.
        unit and the merger. The summary and the barrier are released once it
        has left the merger and the writes of the batch have their responses
        (specification, section 3.5).
-     - eco_cancel, batch_sizes, staging model
+     - batch_sizes for the base revision (a batch whose blocks are all
+       unchanged). No run covers the ECO revision yet, because it is not
+       built. The batch_sizes case already holds a batch whose records all
+       cancel in it. Staging model (ECO batch with no record).
    * - DR-6
      - A clock spine fed from the north edge adds about 37 ps per 50 um tap
        and puts the north and south port registers about 260 ps apart,
@@ -93,7 +101,7 @@ The first review gave the nine findings in this table.
      - A trunk carries the clock to the middle of the strip, and a
        length-matched tree drives all registers within about 30 ps of the
        mean (specification, section 7.2).
-     - clock tree run
+     - No run covers it yet. No clock tree run has been recorded.
    * - DR-7
      - The next block of a chained vertex could be read only after the
        merger reached the vertex, costing a memory round trip in order,
@@ -101,18 +109,26 @@ The first review gave the nine findings in this table.
      - medium
      - The plan issued chain reads as soon as the block before arrived and
        merged vertices in the order their blocks completed. DR-11 and CH-1
-       replaced both, so the round trip is back. Open (see CH-1).
-     - splits_chains for the result, workload for the rate
+       replaced both, and the early chain read is not built. A chain read
+       is issued when the merger reaches it and costs a memory round trip.
+       Rule H2 passes the late summary on to the host, so the one chain
+       read in the window of the throughput workload adds about 110 cycles
+       and raises ``cycles_per_kupdate`` from 2,000 to 2,013.4, above the
+       limit of 2,000. The chain-heavy phase gives 2,205.4. Open.
+     - splits for the result, workload (both phases) for the rate
    * - DR-8
      - 16 inserts to one vertex. The 16th found no place, a second entry
        issued its own read of the old block, and two writes raced to one
        address.
      - medium
-     - Updates past the fifteenth go into a continuation entry that issues
-       no read. Entries of one vertex are merged in order, and the merger may
-       start a vertex before its last update is parked (specification,
-       sections 3.1 and 3.3).
-     - splits_chains, axi_block and staging models
+     - Updates past those that the entry holds go into a continuation
+       entry that issues no read. Entries of one vertex are merged in order,
+       and the merger may start a vertex before its last update is parked
+       (specification, sections 3.1 and 3.3).
+     - splits (batch 1, 16 and 40 inserts to one vertex, and batch 2, 942
+       surviving records to one vertex), axi_block and staging models
+       (staging_continuation_reads). No run covers a vertex of more than 64
+       entries yet.
    * - DR-9
      - With the leaves beside their banks the root loop took about 1,040 of
        1,111 ps. The budget also took 55 ps clock to output and 30 gates.
@@ -121,7 +137,8 @@ The first review gave the nine findings in this table.
        node loops stay within about 60 um, and the bank read data are
        registered once outside the loops. The budget now takes 66 ps and 22
        to 25 gates (specification, sections 6.2 and 11).
-     - placement run, sign-off setup slack
+     - flow run w12 for the placement. No sign-off run has been recorded
+       for the setup slack yet.
 
 The first review also checked these items and found them sound: two passes
 from 12 ways up, the 2,048-cycle schedule and 2,000 cycles per 1,000 updates
@@ -157,7 +174,8 @@ The second review gave the four cases in this table.
      - An ``upd_credit`` pulse reports each pointer taken. H1 counts the
        outstanding pointers from it, and H2 holds back batch k+2 (interface
        specification, section 3.2).
-     - freelist, staging model
+     - freelist (batch 2, 320 splits), staging model
+       (staging_credit_by_summary)
    * - DR-11
      - Batch k updates the last vertex of a long chain while batch k+1 takes
        the other entries. The next chain block needed a further entry, the
@@ -168,7 +186,9 @@ The second review gave the four cases in this table.
        free once its block is loaded, and never allocates an entry.
        Continuation entries are allocated in order like any entry
        (specification, section 3.2).
-     - splits_chains, staging model
+     - staging model (staging_chain_needs_entry). splits has chain reads
+       with many entries in use, but no run is known to reach a chain read
+       with every entry in use.
    * - DR-12
      - A ring reset during a configuration transfer cleared the request and
        the base registers at one edge, while the core's synchronizer still
@@ -179,22 +199,24 @@ The second review gave the four cases in this table.
        request and the synchronized acknowledge are both low. The ring reset
        clears only the handshake control (interface specification, section
        7.6).
-     - reset_ring
+     - ring_cut (a ring reset in each of 12 cycles of a transfer),
+       reset_ring
    * - DR-13
      - After a core reset alone nothing restored the core's bases, while the
        station still read back the old value X. Vertex 5 was then read and
        written at address 320 instead of X + 320.
      - high
      - The core requests its configuration from the reset on and keeps
-       ``upd_ready`` low until it has arrived (interface specification,
-       section 7.3).
-     - reset_core
+       ``upd_ready`` low until it has arrived. It receives the last
+       committed bases, or zero bases after a ring reset with no commit
+       since (interface specification, sections 5.4 and 7.3).
+     - reset_core, ring
 
 4 Changes after the reviews
 ===========================
 
-Two changes to the plan came after the reviews, each for a failing case of
-its own. This table gives them with the review of each change.
+Five changes to the plan came after the reviews, each for a failing case of
+its own. This table gives them with the check of each change.
 
 .. list-table::
    :header-rows: 1
@@ -218,12 +240,13 @@ its own. This table gives them with the review of each change.
        image depends only on the inputs (specification, section 2.5). The
        change costs throughput. The merger now waits a memory round trip at
        each chain read, as in DR-7, and at the oldest entry when its
-       response is late. Free entries absorb about one such wait per final
-       pass at 100 cycles of latency, and further chain reads in that pass
-       stall the root (specification, section 4.5). No fix yet. The
-       throughput workload meets the limit only if its own splits leave at
-       most about one chain read per batch.
-     - axi_reorder, splits_chains, workload
+       response is late. Free entries keep the tree going through about one
+       such wait per final pass at 100 cycles of latency, but rule H2
+       passes each wait on to the host through the late summary
+       (specification, section 4.7). No fix yet. The throughput workload
+       misses its limit with a single chain read (specification, section
+       4.5).
+     - axi_random, splits, workload
    * - CH-2
      - Merged blocks leave from a two-block output queue straight to the
        write channel, the merger stalls only when the queue is full, write
@@ -240,4 +263,49 @@ its own. This table gives them with the review of each change.
        merger, and each stall ends when the memory controller accepts
        writes, and no wait leads back to the merger. Write staging sees two
        accesses per vertex in all cases.
-     - backpressure, splits_chains, staging model
+     - backpressure, splits, staging model
+   * - CH-3
+     - The merger waits at a batch-end token until the summary of the batch
+       before has been captured. Case: ECO revision, batch k with writes
+       outstanding, then batch k+1 whose records all cancel. The token of
+       batch k+1 leaves the merger while the barrier of batch k still waits
+       for write responses. A barrier kept as one flag takes both tokens
+       with one release, one summary is lost, and the block path hangs.
+     - high
+     - Sound by argument. With the wait at most one token waits for a
+       release. In the base revision every batch has a surviving record
+       whose read waits behind the token before, so the wait binds only in
+       the ECO revision. The staging model checks a barrier that counts
+       tokens instead, so the RTL form is not model-checked (specification,
+       section 3.5).
+     - staging model (staging_token_flag) for the counting form. No bench
+       run covers it yet, because the case needs the ECO revision.
+   * - CH-4
+     - Chain reads go to the AR channel ahead of queued home reads and are
+       never held by the barrier. Case: the last vertex of batch k needs a
+       chain read while the home reads of batch k+1 wait behind the token
+       of batch k. A chain read queued behind them waits for the barrier,
+       the barrier waits for batch k to end, and batch k waits for the chain
+       read.
+     - high
+     - Sound. The chain read belongs to the batch in the merger, whose home
+       reads passed the barrier once the writes of the batch before had
+       their responses. A block is read at most once a batch and before any
+       write to it, so a chain read cannot overtake a write to its block
+       (specification, section 3.2).
+     - staging model (staging_chain_behind_home, and the cover of a chain
+       read while every entry is in use and the barrier holds reads).
+       splits and axi_random have chain reads, but no run is known to reach
+       a chain read that meets held home reads.
+   * - CH-5
+     - A home entry parks 14 updates and keeps its vertex in its write
+       staging word, and a continuation entry parks 15. Case: the merger
+       needs the vertex of each home entry. Fifteen updates of 33 bits, the
+       vertex, the count and the last-entry flag would need 524 bits of a
+       512-bit word.
+     - low
+     - Sound. A vertex takes its first continuation entry at its 15th
+       record, and spans more than 64 entries above 959 records. The
+       staging model gives both kinds of entry the same size, so it checks
+       the order and not the size (specification, sections 3.1 and 10.1).
+     - splits (batch 1, 16 inserts to an empty vertex)

@@ -8,8 +8,8 @@ Rapla-ASM integration notes
 Rapla-ASM is one flat hardened block on ASAP7, placed sixteen times on the
 chip, one engine for each DDR5-7200 subchannel. The outline is a 4:1
 rectangle with the short edges north and south, about 100 um by 400 um at
-the first floorplan (the specification, section 6.1). The final outline comes
-from the placement run and has not been measured yet. The north edge faces
+the first floorplan (the specification, section 6.1). The outline at 12
+ways is from flow run w12, see runs/. The north edge faces
 the host fabric and the register ring, the south edge abuts the memory
 controller, and the long east and west edges abut the neighbouring engines.
 
@@ -57,8 +57,8 @@ specification, section 7.1. Four rules apply.
 2. ``ring_rst_n`` resets the ring controller and all stations of the ring
    together. A station reset alone cuts any frame passing through it.
 3. After every ring reset the controller writes the base registers and
-   commits them. A later core reset would otherwise load the reset value 0
-   into the core.
+   commits them. The ring reset makes the station forget every commit, and
+   a core reset before the next commit would give the core zero bases.
 4. The ring has no ready signal. ``ring_rst_n`` should be released
    synchronously to ``ring_clk``, or the first frame should start at the
    fourth ``ring_clk`` edge after the release.
@@ -80,7 +80,10 @@ data accesses.
 
 The memory controller must accept read data interleaving, reordering by ID
 and the barrier of the interface specification, section 4. It must complete
-a write before it returns the write response.
+a write before it returns the write response. The block raises
+``axi_wvalid`` without waiting for ``axi_awready``, so the controller may
+accept the address and the data in either order. The block keeps up to 64 reads
+and up to 128 writes outstanding.
 
 Each response frame leaves the station with hop count 63, so at most 63
 stations may lie between this station and the controller, downstream on the

@@ -457,6 +457,10 @@ order, and the beats of one ID arrive in order. The first beat of an ID is
 beat 0 of its block, and the beat with ``axi_rlast`` is beat 1. The engine
 may hold ``axi_rready`` low.
 
+Home block reads are issued in the order in which their staging entries were
+allocated. A chain read is issued ahead of any home read that waits, and is
+not held by the barrier of section 4.3.
+
 Within a batch each block is read at most once. A home block is read for
 each vertex with a surviving record, and a chain block only when an update
 reaches it (the specification, section 2.4).
@@ -467,12 +471,21 @@ reaches it (the specification, section 2.4).
 All writes carry ID 0, so write responses return in order. A write
 carries a whole block, all strobes set. Within a batch each block is written
 at most once, and only if an update changed it. The write of a block that was
-read follows the arrival of its read data. The engine may hold
-``axi_bready`` low.
+read follows the arrival of its read data. At most 128 writes wait for their
+responses. The engine may hold ``axi_bready`` low.
 
-No read of batch k+1 is issued before all writes of batch k have their
+The engine raises ``axi_wvalid`` for a block in the same cycle as the
+block's ``axi_awvalid``, or later if the previous block's beats are still
+on the channel. It never waits for ``axi_awready``, so the memory controller
+may take the write data before the address. Write data leave in address
+order.
+
+No home read of batch k+1 is issued before all writes of batch k have their
 responses. The memory controller must therefore complete a write before it
-returns its response, so that the read after it returns the written data.
+returns its response, so that the read after it returns the written data. A
+chain read is not held by this barrier. It belongs to the batch in the
+merger, whose home reads were issued after the writes of the batch before
+had their responses, and it never reads a block written in its own batch.
 
 4.4 Responses
 -------------
@@ -627,22 +640,31 @@ and an acknowledge in the core domain.
 
 A transfer starts when a commit is waiting or the core requests
 configuration, and only while the station's request is low and it sees the
-acknowledge low. The station then loads the holding register from the four
-base registers and raises its request. The core takes the transfer, copying
-the holding register and raising its acknowledge, while the sort path and
-the block path hold no record, batch, memory transaction or owed summary. It
-takes the transfer at once when it has had no configuration since its last
-reset. The station drops its request when it sees the acknowledge and sets
+acknowledge low. For a commit the station loads the holding register from
+the four base registers. For a request of the core with no commit waiting it
+leaves the holding register as it is, so the transfer carries the last
+committed bases. When the station has had no commit since its last ring
+reset, it loads zero bases instead. The holding register is never reset.
+The station then raises its request. The core takes the transfer, copying the holding
+register and raising its acknowledge, while the sort path and the block path
+hold no record, batch, memory transaction or owed summary. It takes the
+transfer at once when it has had no configuration since its last reset. The
+station drops its request when it sees the acknowledge and sets
 ``CONFIG_STATUS`` bit 1. The core drops the acknowledge when it sees the
 request low.
+
+Base register writes take effect only at a commit, also across core resets.
+After a core reset the core receives the last committed configuration, not
+the base registers written since. A ring reset makes the station forget
+every commit. A core reset that follows a ring reset with no commit in
+between gives the core zero bases, so the controller must commit again
+after every ring reset.
 
 Each batch is applied with the bases that the core holds when the first
 update of the batch enters the sort path. A commit written during a transfer
 is remembered and served by one further transfer, and several such commits
-give one further transfer. A base register written after the load takes
-effect at the next transfer. That transfer follows the next commit, or the
-core's request after a core reset, which carries the base registers as they
-then stand, committed or not.
+give one further transfer. The core takes a transfer only while both paths
+are idle, so a commit under continuous traffic waits until the host pauses.
 
 To change the bases at a known batch, the bases and ``CONFIG_COMMIT`` are
 written while ``sts_busy`` is low, and the next update is sent once
@@ -750,7 +772,7 @@ list.
    * - Pointer sent while batches run
      - It joins the end of the free list and serves the next split of any
        batch.
-   * - More than 15 updates to one vertex in one batch
+   * - More than 14 surviving records to one vertex in one batch
      - Further staging entries take them. Each block of the chain is still
        read at most once.
    * - Pointer sent with the free list full (H1 broken)
@@ -777,6 +799,11 @@ channels.
    * - Write in batch k and read in batch k+1 of one block
      - The read is issued only after all writes of batch k have their
        responses, and returns the written block.
+   * - Chain read of batch k while home reads of batch k+1 wait at the
+       barrier
+     - The chain read is issued first and is not held. Its block was last
+       written in an earlier batch, whose writes have their responses. The
+       home reads follow once the writes of batch k have their responses.
    * - Writes to one block in different batches
      - They are issued in batch order with ID 0 and complete in that order.
    * - Two blocks that the engine reaches at one address
@@ -830,7 +857,12 @@ This table covers requests that meet on one register or on a handshake.
      - The read returns the written value.
    * - Base register written during a configuration transfer
      - The transfer carries the values loaded at its start. The write takes
-       effect at the next transfer.
+       effect at the next commit.
+   * - Base register written, then a core reset before any commit
+     - The core receives the last committed bases. The write takes effect
+       at the next commit.
+   * - Core reset after a ring reset, with no commit in between
+     - The core receives zero bases.
    * - ``CONFIG_COMMIT`` written during a transfer
      - Remembered. One further transfer follows, whatever the number of such
        commits.
@@ -866,7 +898,8 @@ in this table. The specification, section 8.2, derives them.
      - First edge after the pin rises at which a transfer can be taken
    * - ``rst_n``
      - 16 ``clk`` cycles and 3 ``ring_clk`` cycles
-     - The third ``clk`` edge.
+     - The third ``clk`` edge. ``upd_ready`` rises later, once the
+       configuration has arrived (section 7.3).
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles and 8 ``clk`` cycles
      - The third ``ring_clk`` edge.
@@ -938,10 +971,11 @@ This table gives what is seen afterwards.
    * - Configuration
      - None at first. The core requests one from the reset on, and takes
        either the transfer that was under way at the reset or a new
-       transfer of the base registers as they stand when it is loaded.
+       transfer. Either carries the last committed bases, or zero bases if
+       the ring has been reset since the last commit (section 5.4).
    * - ``upd_ready``
-     - Low until the configuration has arrived. The third edge is the
-       earliest at which a record can be taken.
+     - Low until the configuration has arrived, about six ``clk`` edges
+       after ``rst_n`` rises.
    * - ``sts_busy``
      - High until the configuration has arrived.
    * - Free list
@@ -986,16 +1020,16 @@ running on its configuration. This table gives what is seen afterwards.
    * - ``ring_out_valid``
      - Low until the station forwards a word.
    * - Later core reset
-     - The core then receives the base registers as they stand, which are 0
-       until the controller writes them. The bases are therefore written
-       and committed after every ring reset.
+     - The station has forgotten every commit. A core reset before the next
+       commit gives the core zero bases, whatever the base registers hold.
+       The controller must therefore commit again after every ring reset.
 
 7.5 Both resets
 ---------------
 
 When both domains are reset, the outcomes of sections 7.3 and 7.4 combine.
-After both resets the core receives the reset value 0 of both bases and
-becomes ready. The bases must be written and committed, and
+The station has no commit after the ring reset, so the core receives zero
+bases and becomes ready. The bases must be written and committed, and
 ``CONFIG_STATUS`` must read 2, before the first update is sent.
 
 7.6 Reset during a transfer between clocks
@@ -1022,8 +1056,9 @@ gives the outcome for each phase.
        keeps its configuration.
    * - Taken, acknowledge high, not yet seen by the station
      - The core's copy is cleared. The station either sees the acknowledge
-       and then serves the core's request with a new transfer, or keeps its
-       request high and the core takes the same transfer again.
+       and then serves the core's request with a new transfer of the same
+       committed bases, or keeps its request high and the core takes the
+       same transfer again.
      - The core keeps the configuration it took and drops its acknowledge.
    * - Request low, acknowledge high
      - The station sees the acknowledge fall and serves the core's request
