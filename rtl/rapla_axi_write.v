@@ -128,8 +128,9 @@ module rapla_axi_write (
 
   // ---------------------------------------------------------------- address channel
   // Addresses leave in block order, and the sent flag follows a block from B
-  // to A. At most 128 writes wait for their responses. The block address is
-  // formed on entry to B, so awready only steers a select.
+  // to A. At most 128 writes wait for their responses, each counted from the
+  // cycle its address is offered. The block address is formed on entry to B,
+  // so awready only steers a select.
   reg         aw_valid_q;
   reg  [33:0] aw_address;
   reg  [7:0]  outstanding;
@@ -201,7 +202,7 @@ module rapla_axi_write (
       bready_q    <= 1'b1;
       b_seen      <= axi_bvalid & bready_q;
       b_error     <= axi_bvalid & bready_q & (axi_bresp != 2'd0);
-      outstanding <= outstanding + {7'd0, aw_fire} - {7'd0, b_seen};
+      outstanding <= outstanding + {7'd0, aw_from_a | aw_from_b} - {7'd0, b_seen};
       count_write <= aw_fire;
       count_error <= b_error;
     end

@@ -15,6 +15,7 @@ module rapla_asm_tb;
   localparam int CYCLE_LIMIT = 1500000;
   localparam int CORE_MIN    = 16;
   localparam int RING_MIN    = 4;
+  localparam int WRITE_LIMIT = 128;
   localparam realtime DRIVE_DELAY = 100ps;
 
   localparam logic [7:0]  REG_ID          = 8'h00;
@@ -220,7 +221,8 @@ module rapla_asm_tb;
   );
 
   rapla_tb_memory #(
-    .WINDOW_MAX  (WINDOW_MAX)
+    .WINDOW_MAX  (WINDOW_MAX),
+    .WRITE_LIMIT (WRITE_LIMIT)
   ) u_memory (
     .clk         (clk),
     .cycle       (cycle),
@@ -625,6 +627,11 @@ module rapla_asm_tb;
              u_memory.writes_done, mismatches, cycle);
     $display("BENCH NOTE at most %0d reads outstanding, at most %0d pointers outstanding, %0d error responses",
              u_memory.reads_peak, u_host.pointers_peak, u_memory.errors_injected);
+    $display("BENCH NOTE at most %0d writes outstanding, %0d response holds", u_memory.writes_peak, u_memory.holds);
+    if (u_memory.b_hold_quiet > 0 && u_memory.writes_peak < WRITE_LIMIT) begin
+      fail($sformatf("held responses: at most %0d writes outstanding, the traffic does not reach the limit of %0d",
+                     u_memory.writes_peak, WRITE_LIMIT));
+    end
   endtask
 
   // Loads a case, resets both domains and configures the core before the first update.
@@ -664,6 +671,7 @@ module rapla_asm_tb;
         u_memory.b_latency_min      = 1;
         u_memory.b_latency_max      = 60;
         u_memory.b_gap_percent      = 30;
+        u_memory.b_hold_quiet       = 200;
       end
       "axi_random": begin
         u_host.ready_percent        = 90;

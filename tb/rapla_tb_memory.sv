@@ -5,9 +5,10 @@
 `timescale 1ns/1ps
 
 module rapla_tb_memory #(
-  parameter int WINDOW_MAX = 16384,
-  parameter int READ_MAX   = 128,
-  parameter int WRITE_MAX  = 64
+  parameter int WINDOW_MAX  = 16384,
+  parameter int READ_MAX    = 128,
+  parameter int WRITE_MAX   = 256,
+  parameter int WRITE_LIMIT = 128
 ) (
   input  logic         clk,
   input  logic [63:0]  cycle,
@@ -71,6 +72,7 @@ module rapla_tb_memory #(
   int          b_latency_min      = 1;
   int          b_latency_max      = 1;
   int          b_gap_percent      = 0;
+  int          b_hold_quiet       = 0;
   int          error_percent      = 0;
   int unsigned random_state       = 32'h1234_5678;
 
@@ -84,6 +86,8 @@ module rapla_tb_memory #(
   int          reads_outstanding  = 0;
   int          writes_outstanding = 0;
   int          reads_peak         = 0;
+  int          writes_peak        = 0;
+  int          holds              = 0;
   logic [63:0] last_activity      = '0;
 
   // --------------------------------------------------------------------------
@@ -122,6 +126,8 @@ module rapla_tb_memory #(
   bit           b_error     [WRITE_MAX];
   int           b_head      = 0;
   int           b_count     = 0;
+  bit           b_holding   = 1'b0;
+  logic [63:0]  last_aw     = '0;
 
   // handshake history for the stability checks
   bit           ar_waiting  = 1'b0;
@@ -287,6 +293,7 @@ module rapla_tb_memory #(
     logic [63:0]  oldest;
     logic [511:0] block;
     bit           accepted_beat;
+    bit           accepted_address;
 
     if (port_reset) begin
       for (int i = 0; i < READ_MAX; i++) begin
@@ -304,6 +311,7 @@ module rapla_tb_memory #(
       w_odd              = 1'b0;
       b_head             = 0;
       b_count            = 0;
+      b_holding          = 1'b0;
       ar_waiting         = 1'b0;
       aw_waiting         = 1'b0;
       w_waiting          = 1'b0;
@@ -315,6 +323,8 @@ module rapla_tb_memory #(
       reads_outstanding  = 0;
       writes_outstanding = 0;
       reads_peak         = 0;
+      writes_peak        = 0;
+      holds              = 0;
       axi_arready       <= 1'b0;
       axi_rvalid        <= 1'b0;
       axi_rlast         <= 1'b0;
@@ -453,8 +463,14 @@ module rapla_tb_memory #(
       end
       aw_waiting = axi_awvalid && !axi_awready;
       aw_held    = {axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst};
-      if (axi_awvalid && axi_awready) begin
+      accepted_address = axi_awvalid && axi_awready;
+      if (accepted_address) begin
         last_activity = cycle;
+        last_aw       = cycle;
+        if (b_hold_quiet > 0 && !b_holding && writes_outstanding == 0) begin
+          b_holding = 1'b1;
+          holds     = holds + 1;
+        end
         offset = offset_of(axi_awaddr);
         if (offset < 0) begin
           fail($sformatf("AW: address %h outside the window or not block aligned", axi_awaddr));
@@ -520,6 +536,12 @@ module rapla_tb_memory #(
       end
 
       // ---------------------------------------------------------------- B
+      // A hold starts at the first AW after every write has its response and withholds new
+      // responses until no AW has been accepted for b_hold_quiet cycles, so the engine runs
+      // into its limit of outstanding writes whenever it has that many blocks to write.
+      if (b_holding && cycle - last_aw >= 64'(b_hold_quiet)) begin
+        b_holding = 1'b0;
+      end
       if (axi_bvalid && !axi_bready) begin
         b_stall = b_stall + 1;
         if (b_stall == STALL_LIMIT) begin
@@ -537,8 +559,17 @@ module rapla_tb_memory #(
         b_count            = b_count - 1;
         writes_outstanding = writes_outstanding - 1;
       end
+
+      // A write waits for its response from its AW handshake to its B handshake. A response
+      // taken at the same edge as an AW handshake ends its write before the count is checked.
+      if (writes_outstanding > writes_peak) begin
+        writes_peak = writes_outstanding;
+      end
+      if (accepted_address && writes_outstanding > WRITE_LIMIT) begin
+        fail($sformatf("AW: %0d writes wait for their responses, more than %0d", writes_outstanding, WRITE_LIMIT));
+      end
       if (!axi_bvalid || axi_bready) begin
-        if (b_count > 0 && b_due[b_head] <= cycle && !chance(b_gap_percent)) begin
+        if (b_count > 0 && !b_holding && b_due[b_head] <= cycle && !chance(b_gap_percent)) begin
           axi_bvalid <= 1'b1;
           axi_bid    <= 6'd0;
           axi_bresp  <= b_error[b_head] ? 2'd2 : 2'd0;

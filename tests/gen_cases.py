@@ -40,6 +40,7 @@ class Case:
         self.indices = list(range(index_offset, index_offset + pool_blocks))
         self.random.shuffle(self.indices)
         self.shadow = {}
+        self.initial = {}
         self.updates = []
         self.policy = {}
         self.default_policy = "ahead"
@@ -74,6 +75,7 @@ class Case:
         if flat != sorted(set(flat)):
             raise model.ModelError(f"{self.name}: chain of vertex {number} is not ascending")
         self.shadow[vertex] = set(flat)
+        self.initial[vertex] = set(flat)
         return vertex
 
     def home(self, number, count, low=0, high=DESTINATION_TOP, garbage=False):
@@ -606,6 +608,12 @@ def case_batch_sizes():
     case.batch(spread(2048), last=False)
     case.batch(spread(1))
     case.batch(spread(1025))
+
+    # 1,024 applied deletes, on initial edges that no earlier update touched
+    touched = {model.decode_update(record)[:2] for record in case.updates}
+    untouched = sorted((vertex, destination) for vertex in vertices for destination in case.initial[vertex]
+                       if (vertex, destination) not in touched)
+    case.batch([(vertex, destination, model.DELETE) for vertex, destination in rand.sample(untouched, 1024)])
     return case
 
 
