@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------------
+# Makefile: implementation flow and checks of rapla_asm
+# ----------------------------------------------------------------------------
+
+SHELL          := /usr/bin/env bash
+.SHELLFLAGS    := -o pipefail -c
+.DEFAULT_GOAL  := place
+
+FLOW_HOME      ?= /opt/orfs/flow
+OPENROAD       ?= openroad
+NUM_CORES      ?= 8
+
+WORK_HOME      := build/flow
+RESULTS        := $(WORK_HOME)/results/asap7/rapla_asm/base
+LOGS           := $(WORK_HOME)/logs/asap7/rapla_asm/base
+REPORTS        := $(WORK_HOME)/reports/asap7/rapla_asm/base
+STAMPS         := $(WORK_HOME)/stamps
+
+# The platform assigns DONT_USE_CELLS outright, so the list goes on the
+# command line. DFFHQx4 has no scan twin; the x1p and xp cells are the
+# platform's own bar.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) \
+                  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+                  $(ORFS_ARGS)
+
+RTL_FILES      ?= $(sort $(wildcard rtl/*.v))
+ifneq ($(origin VERILOG_FILES), undefined)
+  RTL_FILES     = $(VERILOG_FILES)
+  ORFS_ARGS    += VERILOG_FILES="$(VERILOG_FILES)"
+endif
+
+-include mk/*.mk
+
+# ---------------------------------------------------------------- stage inputs
+# A stage runs again when the content of its inputs or of the stage before it
+# changed, never for a date: build/ may be older or newer than the checkout.
+FLOW_COMMON    := flow/config.mk flow/scripts/setup.tcl
+SYNTH_INPUTS    = $(FLOW_COMMON) $(RTL_FILES) flow/scripts/synth.tcl flow/scripts/scan_swap.tcl \
+                  constraints/rapla_asm_func.sdc
+FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/scripts/floorplan.tcl flow/scripts/macro_place.tcl \
+                  flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/pdn_pins.tcl
+GLOBAL_INPUTS  = $(FLOW_COMMON) flow/scripts/io_place.tcl flow/scripts/global_place_post.tcl \
+                  flow/scripts/spare_cells.tcl flow/scripts/scan_stitch.tcl
+PLACE_INPUTS   = $(FLOW_COMMON) flow/scripts/detail_place_post.tcl
+CTS_INPUTS     = $(FLOW_COMMON) flow/scripts/cts_post.tcl
+ROUTE_INPUTS   = $(FLOW_COMMON)
+FINAL_INPUTS   = $(FLOW_COMMON) flow/scripts/final_report_pre.tcl
+
+TOOL_VERSIONS  := $(shell { yosys -V; $(OPENROAD) -version; } 2>/dev/null | tr -d '\n')
+
+# stage_hash STAGE,PREVIOUS,INPUTS
+stage_hash = $(shell { echo "$(TOOL_VERSIONS) $(ORFS) $(MAKEOVERRIDES)"; \
+               cat $(STAMPS)/$(2) 2>/dev/null; sha256sum $(3); } | sha256sum | cut -c1-32)
+
+# run_stage STAGE,PREVIOUS,INPUTS,OUTPUT,ORFS_TARGETS
+define run_stage
+	@mkdir -p $(STAMPS)
+	@hash=$(call stage_hash,$(1),$(2),$(3)); \
+	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, kept $(4)"; \
+	else \
+	  rm -f $(STAMPS)/$(1) && \
+	  $(ORFS) $(5) && \
+	  echo "$$hash" > $(STAMPS)/$(1); \
+	fi
+endef
+
+# ---------------------------------------------------------------- flow stages
+.PHONY: synth floorplan global_place place cts route final
+
+synth:
+	$(call run_stage,synth,,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call run_stage,floorplan,synth,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,do-floorplan)
+
+global_place: floorplan
+	$(call run_stage,global_place,floorplan,$(GLOBAL_INPUTS),$(RESULTS)/3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: global_place
+	$(call run_stage,place,global_place,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: place
+	$(call run_stage,cts,place,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,do-cts)
+
+route: cts
+	$(call run_stage,route,cts,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,do-route)
+
+final: route
+	$(call run_stage,final,route,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-finish do-gds)
+
+# ---------------------------------------------------------------- checks
+.PHONY: ci-flow ci-check check-floorplan signoff-early
+
+# Flow through global placement, then the constraint and floorplan checks
+ci-flow: global_place
+	$(MAKE) --no-print-directory ci-check check-floorplan
+
+ci-check:
+	for mode in func shift; do \
+	  $(ORFS) RUN_SCRIPT=flow/scripts/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_$$mode \
+	    CHECK_MODE=$$mode run || exit 1; \
+	done
+	LC_ALL=C comm -12 $(LOGS)/ci_check_func.unconstrained $(LOGS)/ci_check_shift.unconstrained \
+	  > $(LOGS)/ci_check.unconstrained
+	@if [ -s $(LOGS)/ci_check.unconstrained ]; then \
+	  echo "FAIL endpoints that no mode constrains:"; head -50 $(LOGS)/ci_check.unconstrained; exit 1; \
+	fi
+	@echo "ci_check: every endpoint is constrained in some mode"
+
+# CHECK_ODB=FILE checks another placed database
+check-floorplan:
+	$(ORFS) RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
+
+# Sign-off's constraint and tap checks on the globally placed database
+signoff-early: global_place
+	signoff run signoff/rapla_asm.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# ---------------------------------------------------------------- housekeeping
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports \
+	  $(WORK_HOME)/objects $(STAMPS)
