@@ -1,0 +1,152 @@
+==============
+Rapla-ASM runs
+==============
+
+1 Run table
+===========
+
+Each flow run that decided something is listed here with the stage it
+reached. Slack is at the slow corner in ``func`` (ideal clocks before the
+tree), hold at the slow corner before the tree; area is the design area
+that the flow reports, macros included. A dash marks a figure the run did
+not reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 10 10 10 8 8 14
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - trial16
+     - 4398145 at 16 ways
+     - detailed placement
+     - -69.2
+     - \-
+     - \-
+     - \-
+     - \-
+     - 24,581 (50%)
+   * - place-w12
+     - 4398145
+     - detailed placement
+     - -2.8
+     - -0.003
+     - -14.6
+     - \-
+     - \-
+     - 23,444 (51%)
+   * - cts-w12
+     - 4398145
+     - clock tree, repair
+     - -270.8
+     - -69.0
+     - -146.8
+     - \-
+     - \-
+     - \-
+   * - route-w12
+     - 4398145
+     - global route, failed
+     - \-
+     - \-
+     - \-
+     - 81
+     - \-
+     - \-
+   * - place-e89693a
+     - 6b2d0d0
+     - detailed placement
+     - -100.2
+     - -20.9
+     - -14.6
+     - \-
+     - \-
+     - 23,158 (51%)
+
+The runs ``place-w12``, ``cts-w12`` and ``route-w12`` used the flow scripts
+as they stood before commit e89693a, which committed them with later
+changes (the scan-enable tree, the spare cell supplies and the M8 via
+stacks); their figures are therefore not reproducible from a commit. The run
+``place-e89693a`` used the flow scripts of commit e89693a on the RTL of
+commit 6b2d0d0.
+
+2 Records
+=========
+
+2.1 Trial synthesis at 16 ways (trial16)
+----------------------------------------
+
+The first synthesis of the full RTL at ``MERGE_WAYS`` 16 gave 83,737 cells
+and 22,900 um2 with the macros, against a plan of about 37,000 synthesized
+cells. The sort path took 58,723 cells, of which the merge tree about
+49,000; the leaf queues, node queues and lane registers alone are about
+6,500 flip-flops. Placed, the worst setup slack was -69.2 ps. Eight ways
+would come nearest 50,000 placed cells but needs three passes, 3,072
+cycles per batch in the sort path's unit bench, which misses the rate
+limit of 2,000 cycles per 1,000 updates. ``MERGE_WAYS`` was set to 12, the
+smallest value with two passes.
+
+2.2 Placement at 12 ways (place-w12, place-e89693a)
+---------------------------------------------------
+
+At 12 ways synthesis gave 73,169 cells and 21,631 um2 (place-w12), and
+72,490 cells with 14,804 flip-flops and 173 clock gates (place-e89693a).
+The core is 107.03 x 428.22 um, the die 107.03 x 430.38 um, with 50.0% of
+the core filled by cells and macros at the floorplan. place-w12 closed to
+-2.8 ps. place-e89693a missed by 100.2 ps on the block merger's one-cycle
+decision::
+
+    Startpoint: u_block_path.u_merge.updates[28]$_DFFE_PP_
+    Endpoint: u_block_path.u_merge.look_0[2]$_SDFF_PP0_
+        11   23.7  168.1  116.6  116.6 ^ u_block_path.u_merge.updates[28]$_DFFE_PP_/QN
+         1    5.9   67.0   82.5  674.1 v _067395_/Y (OR5x1_ASAP7_75t_L)
+        19   32.6   54.1   35.0  998.1 v place6573/Y (BUFx6f_ASAP7_75t_L)
+                                  1152.0 v u_block_path.u_merge.look_0[2]$_SDFF_PP0_/D
+                            -100.2   slack (VIOLATED)
+
+The layout picture (runs/place_e89693a.png) shows the merge band, 105.5 to
+211.3 um from the south edge, nearly empty: the placer keeps the merge tree
+among the run buffer rows whose banks it reads, and nothing holds it in the
+band that the plan gives it. The band's height follows from placing the
+other bands from the core edges.
+
+The path is the compare of the current update, a wide reduction into the
+entry-switch decision and its fanout of more than 19 loads. The same logic
+met timing in place-w12, so it has no margin against placement. The cause
+is in the RTL, and the decision is being restructured so that it settles
+well inside the cycle.
+
+2.3 Clock tree trial (cts-w12)
+------------------------------
+
+The stock tree builder with the flow's post-tree repair gave a setup skew
+of 331 ps between a register at 660 ps latency and a clock gate at
+350 ps, so setup fell to -270.8 ps at clock-gate enables. Hold repair
+inserted 7,736 buffers and stopped at -146.8 ps on a scan input
+(``u_block_path.u_summary.desc_fill[0]/SI``), with RSZ-0064 (unable to
+repair all hold checks). The tree does not yet follow the plan: no trunk to
+the middle of the strip, gated branches not balanced with free ones, and
+the SRAM clock pins on the tree from the start.
+
+2.4 Global route trial (route-w12)
+----------------------------------
+
+Global routing of the cts-w12 database stopped with GRT-0116 and 81
+overflows (17 on M2, 30 on M4, 34 on M6), all in the south-west corner
+(x 17 to 45 um, y 0 to 27 um), where the read-channel pins, the AXI port
+registers and the pins of the read staging macros meet. The 10.8 um strip
+of rows for the port registers under the staging macros is too narrow for
+the 267 read-channel inputs. Detailed routing was not started.
+
+2.5 Not run
+-----------
+
+No run has reached detailed routing, so no DRC count, antenna, IR drop,
+power or whole sign-off figure exists yet.
