@@ -243,12 +243,14 @@ module rapla_block_merge (
   wire token_go;
   wire leave;
   wire switch;
+  wire updates_take;
   wire retire;
   wire vertex_end;
   wire chain_go;
   wire bulk_load;
   wire enq_update;
   wire enq_other;
+  wire enq_advance;
 
   assign block_ready  = rd_pending;
   assign next_ready   = next_loaded & (~next_home | block_ready);
@@ -272,7 +274,10 @@ module rapla_block_merge (
 
   // The selects of U and W fan out to about a thousand flops. Their state
   // terms are formed from flops alone, and the compare reaches them only
-  // through advance_needed and split_key.
+  // through advance_needed and split_key. U takes the next entry on
+  // updates_take, which leaves out split_key, so the late switch drives only
+  // the entry control. U is unused once the last update of an entry has been
+  // applied, until the next switch loads it.
   assign ready_to_end  = stage_update & (updates_left == 4'd1) & end_clear;
   assign leave_state   = finish_vertex | finish_entry | token_go;
   assign switch_state  = (leave_state | ~cur_valid) & next_ready;
@@ -282,11 +287,12 @@ module rapla_block_merge (
   assign bulk_pending  = stage_update & p_valid & ~w_stuck;
   assign update_go     = ~advance_needed & ~split_key;
 
-  assign update_end = ready_to_end & update_go;
-  assign leave      = leave_state | update_end;
-  assign switch     = switch_state | (switch_update & update_go);
-  assign retire     = leave & ~next_ready;
-  assign vertex_end = (update_end & cur_last) | finish_vertex;
+  assign update_end   = ready_to_end & update_go;
+  assign leave        = leave_state | update_end;
+  assign switch       = switch_state | (switch_update & update_go);
+  assign updates_take = switch_state | (switch_update & ~advance_needed);
+  assign retire       = leave & ~next_ready;
+  assign vertex_end   = (update_end & cur_last) | finish_vertex;
 
   assign chain_go   = chain_wait & ~cr_valid & arrived_cur;
   assign bulk_load  = bulk_state | (bulk_end & update_go) | (bulk_pending & advance_needed);
@@ -316,13 +322,18 @@ module rapla_block_merge (
   assign res_count  = split_phase ? 4'd8 : count_step[3:0];
   assign res_link   = split_phase ? fl_pop_index : w_link;
 
-  assign enq_update = update_end & cur_last & (w_dirty | do_insert | do_remove);
-  assign enq_other  = ((advance | finish_pending | finish_vertex) & w_dirty)
-                    | (split_go & split_high);
-  assign enq_valid  = enq_update | enq_other;
-  assign enq_data   = {res_slots, res_count, res_link};
-  assign enq_home   = w_home;
-  assign enq_index  = w_index;
+  // The enqueue is written as a select on the two late compare results, so
+  // that the load of the write buffer waits for nothing else. With W kept,
+  // the step applies and do_insert or do_remove follows from present.
+  assign enq_update  = ready_to_end & cur_last
+                     & (present ? (w_dirty | ~key_op) : (~split_key & (w_dirty | key_op)));
+  assign enq_advance = stage_update & ~w_stuck & w_dirty;
+  assign enq_other   = ((finish_pending | finish_vertex) & w_dirty)
+                     | (split_go & split_high);
+  assign enq_valid   = enq_other | (advance_needed ? enq_advance : enq_update);
+  assign enq_data    = {res_slots, res_count, res_link};
+  assign enq_home    = w_home;
+  assign enq_index   = w_index;
 
   // ---------------------------------------------------------------- bulk source
   // Whole-block loads into W. The source is chosen from state alone, off the
@@ -482,10 +493,16 @@ module rapla_block_merge (
       cur_token    <= next_token;
       cur_last     <= next_last;
       updates_left <= next_count;
-      updates      <= next_updates;
     end else if (apply) begin
       updates_left <= updates_left - 4'd1;
-      updates      <= {33'd0, updates[494:33]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (updates_take) begin
+      updates <= next_updates;
+    end else if (apply) begin
+      updates <= {33'd0, updates[494:33]};
     end
   end
 

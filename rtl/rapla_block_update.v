@@ -24,6 +24,7 @@ module rapla_block_update (
   wire [14:0] equal;
 
   genvar i;
+  genvar j;
   generate
     for (i = 0; i < 15; i = i + 1) begin : compare
       rapla_block_compare u_compare (
@@ -38,14 +39,40 @@ module rapla_block_update (
   assign below = below_raw & valid;
   assign equal = equal_raw & valid;
 
+  // ---------------------------------------------------------------- last entry
+  // The last valid entry is selected from state while the key is still being
+  // buffered, and one more compare against it gives beyond. This keeps the
+  // fifteen-way reduction out of the membership test that the control waits for.
+  wire [31:0] last_entry;
+  wire        last_below;
+  wire        last_equal;
+
+  generate
+    for (i = 0; i < 32; i = i + 1) begin : last_pick
+      wire [14:0] column;
+      for (j = 0; j < 15; j = j + 1) begin : row
+        assign column[j] = slots[32*j+i];
+      end
+      assign last_entry[i] = |(column & last);
+    end
+  endgenerate
+
+  rapla_block_compare u_last (
+    .entry (last_entry),
+    .key   (key),
+    .below (last_below),
+    .equal (last_equal)
+  );
+
   // ---------------------------------------------------------------- decision
   // Valid entries are sorted, so below is a thermometer code and its top bit
   // marks the insert position. Seven entries below the key means the key lands
-  // in the upper half (or is the eighth entry) when the block splits.
+  // in the upper half (or is the eighth entry) when the block splits. At most
+  // one bit of last is set, and only on a valid entry.
   wire change;
 
   assign present   = |equal;
-  assign beyond    = |(below & last);
+  assign beyond    = last_below & (|last);
   assign high_half = below[6];
   assign do_insert = enable & op & ~present;
   assign do_remove = enable & ~op & present;
