@@ -150,3 +150,27 @@ hand. The other runs start from zero.
 
 The traces depend on the simulator version and on the bench delays. A
 change of either gives new traces from the same RTL.
+
+6 Revisions compared
+====================
+
+Each restructured revision of the RTL is recorded against the revision
+before it, with the same testbench. This table gives the comparisons made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Before
+     - After
+     - Result
+   * - 1fbd053
+     - 369650c
+     - ``compare_traces.py`` reports 0 of 12 runs differing. The revision
+       restructures the block merger's entry-switch decision. Two
+       deliberate faults in the new logic made 9 and 12 of 12 runs differ.
+
+The change of commit 6b2d0d0 (a write counted from the cycle its address
+is offered) is a functional fix, found by a failing check, and changes the
+traces of the runs that reach 128 outstanding writes. Its baseline is the
+commit itself.
