@@ -1034,6 +1034,171 @@ module rapla_asm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Memory-ordering cases
+  // --------------------------------------------------------------------------
+
+  task automatic memory_defaults();
+    u_host.gap_percent          = 0;
+    u_host.ready_percent        = 100;
+    u_host.hold_pointers        = 1'b0;
+    u_memory.read_latency_min   = 100;
+    u_memory.read_latency_max   = 100;
+    u_memory.first_read_latency = 0;
+    u_memory.reorder            = 1'b0;
+    u_memory.interleave         = 1'b0;
+    u_memory.r_gap_percent      = 0;
+    u_memory.ar_ready_percent   = 100;
+    u_memory.aw_ready_percent   = 100;
+    u_memory.w_ready_percent    = 100;
+    u_memory.b_latency_min      = 1;
+    u_memory.b_latency_max      = 1;
+    u_memory.b_gap_percent      = 0;
+    u_memory.b_hold_quiet       = 0;
+    u_memory.error_percent      = 0;
+    u_memory.apply_at_response  = 1'b0;
+    u_memory.upper_first        = 1'b0;
+    u_memory.pair_beats         = 1'b0;
+    u_memory.pair_wait          = 200;
+  endtask
+
+  task automatic note_ordering();
+    $display("BENCH NOTE case %s: %0d reads before the first write at cycle %0d, first response at cycle %0d, first read data at cycle %0d",
+             case_name, u_memory.reads_before_write, u_memory.first_address, u_memory.first_response, u_memory.first_read_done);
+    $display("BENCH NOTE case %s: %0d reads of written blocks, %0d rewrites, %0d writes applied beat 1 first, read pairs %0d/%0d, %0d alone",
+             case_name, u_memory.reads_after_write, u_memory.rewrites, u_memory.upper_first_writes, u_memory.pairs_older_first,
+             u_memory.pairs_younger_first, u_memory.single_reads);
+  endtask
+
+  task automatic expect_count(input string what, input int value, input int wanted);
+    if (value != wanted) begin
+      fail($sformatf("case %s: %s is %0d, expected %0d", case_name, what, value, wanted));
+    end
+  endtask
+
+  task automatic expect_before(input string what, input logic [63:0] early, input logic [63:0] late);
+    if (early >= late) begin
+      fail($sformatf("case %s: %s (cycle %0d, expected before cycle %0d)", case_name, what, early, late));
+    end
+  endtask
+
+  // Batch 1 follows at once, and each write takes effect only with its response, 300 cycles
+  // after WLAST. The variant applies beat 1 halfway there, before beat 0.
+  task automatic run_order_raw(input bit variant);
+    memory_defaults();
+    u_memory.read_latency_min  = 10;
+    u_memory.read_latency_max  = 10;
+    u_memory.b_latency_min     = 300;
+    u_memory.b_latency_max     = 300;
+    u_memory.apply_at_response = 1'b1;
+    u_memory.upper_first       = variant;
+    restart_case("order_raw");
+    finish_case();
+    note_ordering();
+    expect_count("reads before the first write", u_memory.reads_before_write, 2);
+    expect_count("reads of a written block", u_memory.reads_after_write, 1);
+    expect_count("writes applied beat 1 first", u_memory.upper_first_writes, variant ? 3 : 0);
+    expect_before("batch 1 accepted before the first write response", u_host.last_update_cycle[1],
+                  u_memory.first_response);
+  endtask
+
+  // Read beats of two IDs alternate, the older ID first in batch 0 and the younger in batch 1.
+  // Both blocks have live words in beat 1, so writes apply beat 1 first here as well.
+  task automatic run_read_interleave();
+    memory_defaults();
+    u_memory.read_latency_min  = 40;
+    u_memory.read_latency_max  = 40;
+    u_memory.b_latency_min     = 20;
+    u_memory.b_latency_max     = 20;
+    u_memory.apply_at_response = 1'b1;
+    u_memory.upper_first       = 1'b1;
+    u_memory.pair_beats        = 1'b1;
+    restart_case("read_interleave");
+    finish_case();
+    note_ordering();
+    expect_count("read pairs with the older ID first", u_memory.pairs_older_first, 1);
+    expect_count("read pairs with the younger ID first", u_memory.pairs_younger_first, 1);
+    expect_count("reads returned alone", u_memory.single_reads, 0);
+    expect_count("writes applied beat 1 first", u_memory.upper_first_writes, 4);
+    expect_count("reads of written blocks", u_memory.reads_after_write, 2);
+  endtask
+
+  // The chain read of batch 0 must pass the home reads of batch 1 held at the barrier.
+  task automatic run_chain_barrier();
+    memory_defaults();
+    u_memory.read_latency_min  = 3000;
+    u_memory.read_latency_max  = 3000;
+    u_memory.apply_at_response = 1'b1;
+    restart_case("chain_barrier");
+    finish_case();
+    note_ordering();
+    expect_count("reads before the first write", u_memory.reads_before_write, 2);
+    expect_before("batch 1 accepted before the first read data", u_host.last_update_cycle[1],
+                  u_memory.first_read_done);
+  endtask
+
+  // Batch 0 holds vertex 7 and 62 more, so its entries and token take the staging, and the
+  // chain read of vertex 7 must go while every other entry waits for the merger.
+  task automatic run_chain_entries();
+    memory_defaults();
+    u_memory.read_latency_min  = 3000;
+    u_memory.read_latency_max  = 3000;
+    u_memory.apply_at_response = 1'b1;
+    restart_case("chain_entries");
+    finish_case();
+    note_ordering();
+    expect_count("reads before the first write", u_memory.reads_before_write, 64);
+  endtask
+
+  // The split of batch 0 finds the free list empty, and its pointer is sent 1,000 cycles after
+  // the home block has arrived. Batch 1 is parked behind it meanwhile. In split_held batch 0
+  // has 62 more vertices, whose entries the merger cannot free before the split.
+  task automatic run_split_entries(input string name, input int home_reads, input int updates);
+    logic [63:0] release_cycle;
+    memory_defaults();
+    u_memory.read_latency_min  = 3000;
+    u_memory.read_latency_max  = 3000;
+    u_memory.apply_at_response = 1'b1;
+    u_host.hold_pointers       = 1'b1;
+    restart_case(name);
+    for (int waited = 0; waited < 20000 && u_memory.reads_done == 0; waited++) begin
+      @(posedge clk);
+    end
+    repeat (1000) @(posedge clk);
+    expect_count("reads completed before the pointer", u_memory.reads_done, home_reads);
+    expect_count("reads before the pointer", u_memory.reads_accepted, home_reads);
+    expect_count("pointers sent before the release", u_host.pointers_sent, 0);
+    expect_count("upd_credit pulses before the pointer", u_host.credits, 0);
+    expect_count("write addresses before the pointer", u_memory.addresses_accepted, 0);
+    expect_count("updates accepted before the pointer", u_host.updates_accepted, updates);
+    release_cycle        = cycle;
+    u_host.hold_pointers = 1'b0;
+    $display("BENCH NOTE case %s: home block data at cycle %0d, pointer released at cycle %0d",
+             name, u_memory.first_read_done, release_cycle);
+    finish_case();
+    note_ordering();
+    expect_count("upd_credit pulses", u_host.credits, 1);
+    expect_count("splits", u_host.splits_total, 1);
+    expect_count("reads before the first write", u_memory.reads_before_write, home_reads);
+    expect_before("pointer release before the upd_credit pulse", release_cycle, u_host.first_credit_cycle);
+  endtask
+
+  // Twenty records of one vertex take a home and a continuation entry, with slow reads and
+  // responses. The home block is read once and every block written once.
+  task automatic run_continuation();
+    memory_defaults();
+    u_memory.read_latency_min  = 500;
+    u_memory.read_latency_max  = 500;
+    u_memory.b_latency_min     = 500;
+    u_memory.b_latency_max     = 500;
+    u_memory.apply_at_response = 1'b1;
+    restart_case("continuation");
+    finish_case();
+    note_ordering();
+    expect_count("blocks read", u_memory.reads_accepted, 1);
+    expect_count("blocks written twice", u_memory.rewrites, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -1058,7 +1223,25 @@ module rapla_asm_tb;
       "reset_both":  run_reset_both();
       "ring_cut":    run_ring_cut();
       "ring":        run_ring();
-      "backpressure", "axi_random", "splits", "freelist", "batch_sizes": run_plain(test_name);
+      "axi_random": begin
+        run_plain(test_name);
+        run_order_raw(1'b0);
+        run_order_raw(1'b1);
+        run_read_interleave();
+      end
+      "splits": begin
+        run_plain(test_name);
+        run_chain_barrier();
+        run_chain_entries();
+        run_continuation();
+      end
+      "freelist": begin
+        run_plain(test_name);
+        expect_count("pointers outstanding at most", u_host.pointers_peak, 256);
+        run_split_entries("split_entries", 1, 62);
+        run_split_entries("split_held", 63, 124);
+      end
+      "backpressure", "batch_sizes": run_plain(test_name);
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -39,6 +39,7 @@ module rapla_tb_host #(
   bit          enable             = 1'b0;
   bit          check_summaries    = 1'b1;
   int          batch_limit        = 1 << 30;
+  bit          hold_pointers      = 1'b0;
   int          gap_percent        = 0;
   int          ready_percent      = 100;
   int unsigned random_state       = 32'h9E37_79B9;
@@ -66,6 +67,7 @@ module rapla_tb_host #(
   int          cycles_batch_hold  = 0;
   bit          sts_waiting        = 1'b0;
   logic [63:0] sts_held           = '0;
+  logic [63:0] first_credit_cycle = '0;
 
   initial begin
     error_count = 0;
@@ -109,7 +111,7 @@ module rapla_tb_host #(
   // Host rules H1 and H2 for the record at the head of the stream.
   function automatic bit may_send(input logic [63:0] record);
     if (record[63]) begin
-      return pointers_sent - credits < POINTER_LIMIT;
+      return !hold_pointers && pointers_sent - credits < POINTER_LIMIT;
     end
     if (batch_fill == 0) begin
       if (batches_complete >= batch_limit) begin
@@ -146,6 +148,9 @@ module rapla_tb_host #(
 
       // credits
       if (upd_credit) begin
+        if (credits == 0) begin
+          first_credit_cycle = cycle;
+        end
         credits = credits + 1;
         if (credits > pointers_sent) begin
           fail($sformatf("upd_credit pulse %0d with only %0d pointers sent", credits, pointers_sent));

@@ -74,6 +74,10 @@ module rapla_tb_memory #(
   int          b_gap_percent      = 0;
   int          b_hold_quiet       = 0;
   int          error_percent      = 0;
+  bit          apply_at_response  = 1'b0;
+  bit          upper_first        = 1'b0;
+  bit          pair_beats         = 1'b0;
+  int          pair_wait          = 200;
   int unsigned random_state       = 32'h1234_5678;
 
   // --------------------------------------------------------------------------
@@ -89,6 +93,19 @@ module rapla_tb_memory #(
   int          writes_peak        = 0;
   int          holds              = 0;
   logic [63:0] last_activity      = '0;
+  int          reads_done         = 0;
+  logic [63:0] first_read_done    = '0;
+  int          addresses_accepted = 0;
+  logic [63:0] first_address      = '0;
+  int          reads_before_write = 0;
+  int          responses_done     = 0;
+  logic [63:0] first_response     = '0;
+  int          reads_after_write  = 0;
+  int          rewrites           = 0;
+  int          upper_first_writes = 0;
+  int          pairs_older_first  = 0;
+  int          pairs_younger_first = 0;
+  int          single_reads       = 0;
 
   // --------------------------------------------------------------------------
   // Storage
@@ -96,6 +113,7 @@ module rapla_tb_memory #(
 
   logic [511:0] window   [WINDOW_MAX];
   logic [511:0] expected [WINDOW_MAX];
+  bit           written  [WINDOW_MAX];
 
   // reads in flight
   bit           read_used   [READ_MAX];
@@ -111,6 +129,10 @@ module rapla_tb_memory #(
   int           id_count    [64];
   int           beat_entry  = -1;
   logic [63:0]  read_serial = '0;
+  int           plan        [4];
+  int           plan_head   = 0;
+  int           plan_count  = 0;
+  bit           plan_swap   = 1'b0;
 
   // writes in flight
   int           aw_offset   [WRITE_MAX];
@@ -124,6 +146,10 @@ module rapla_tb_memory #(
   int           b_offset    [WRITE_MAX];
   logic [63:0]  b_due       [WRITE_MAX];
   bit           b_error     [WRITE_MAX];
+  logic [511:0] b_block     [WRITE_MAX];
+  logic [63:0]  b_upper_due [WRITE_MAX];
+  bit           b_upper_set [WRITE_MAX];
+  bit           b_lower_set [WRITE_MAX];
   int           b_head      = 0;
   int           b_count     = 0;
   bit           b_holding   = 1'b0;
@@ -294,6 +320,9 @@ module rapla_tb_memory #(
     logic [511:0] block;
     bit           accepted_beat;
     bit           accepted_address;
+    int           older;
+    int           younger;
+    int           position;
 
     if (port_reset) begin
       for (int i = 0; i < READ_MAX; i++) begin
@@ -303,7 +332,12 @@ module rapla_tb_memory #(
         id_head[i]  = 0;
         id_count[i] = 0;
       end
+      for (int i = 0; i < WINDOW_MAX; i++) begin
+        written[i] = 1'b0;
+      end
       beat_entry         = -1;
+      plan_count         = 0;
+      plan_swap          = 1'b0;
       aw_head            = 0;
       aw_count           = 0;
       w_head             = 0;
@@ -325,6 +359,16 @@ module rapla_tb_memory #(
       reads_peak         = 0;
       writes_peak        = 0;
       holds              = 0;
+      reads_done         = 0;
+      addresses_accepted = 0;
+      reads_before_write = 0;
+      responses_done     = 0;
+      reads_after_write  = 0;
+      rewrites           = 0;
+      upper_first_writes = 0;
+      pairs_older_first  = 0;
+      pairs_younger_first = 0;
+      single_reads       = 0;
       axi_arready       <= 1'b0;
       axi_rvalid        <= 1'b0;
       axi_rlast         <= 1'b0;
@@ -351,6 +395,9 @@ module rapla_tb_memory #(
           fail($sformatf("AR: address %h outside the window or not block aligned", axi_araddr));
         end else if (write_pending_at(offset)) begin
           fail($sformatf("AR: read of block %0d (address %h) while a write to it is outstanding", offset, axi_araddr));
+        end
+        if (offset >= 0 && written[offset]) begin
+          reads_after_write = reads_after_write + 1;
         end
         slot = -1;
         for (int i = 0; i < READ_MAX; i++) begin
@@ -401,6 +448,10 @@ module rapla_tb_memory #(
           errors_injected = errors_injected + 1;
         end
         if (read_beat[beat_entry]) begin
+          if (reads_done == 0) begin
+            first_read_done = cycle;
+          end
+          reads_done = reads_done + 1;
           id_head[read_id[beat_entry]]  = (id_head[read_id[beat_entry]] + 1) % QUEUE_DEPTH;
           id_count[read_id[beat_entry]] = id_count[read_id[beat_entry]] - 1;
           read_used[beat_entry] = 1'b0;
@@ -417,6 +468,48 @@ module rapla_tb_memory #(
         chosen = -1;
         if (chance(r_gap_percent)) begin
           chosen = -1;
+        end else if (pair_beats) begin
+          // Two reads that are due go out as beat 0, beat 0, beat 1, beat 1, the older ID first
+          // and the younger first in turn. A read left alone goes out after pair_wait cycles.
+          if (plan_count == 0) begin
+            older   = -1;
+            younger = -1;
+            for (int id = 0; id < 64; id++) begin
+              if (id_count[id] > 0) begin
+                slot = id_queue[id][id_head[id]];
+                if (read_due[slot] <= cycle) begin
+                  if (older < 0 || read_age[slot] < read_age[older]) begin
+                    younger = older;
+                    older   = slot;
+                  end else if (younger < 0 || read_age[slot] < read_age[younger]) begin
+                    younger = slot;
+                  end
+                end
+              end
+            end
+            if (younger >= 0) begin
+              if (plan_swap) begin
+                plan = '{younger, older, younger, older};
+                pairs_younger_first = pairs_younger_first + 1;
+              end else begin
+                plan = '{older, younger, older, younger};
+                pairs_older_first = pairs_older_first + 1;
+              end
+              plan_swap  = !plan_swap;
+              plan_head  = 0;
+              plan_count = 4;
+            end else if (older >= 0 && read_due[older] + 64'(pair_wait) <= cycle) begin
+              plan         = '{older, older, -1, -1};
+              plan_head    = 0;
+              plan_count   = 2;
+              single_reads = single_reads + 1;
+            end
+          end
+          if (plan_count > 0) begin
+            chosen     = plan[plan_head];
+            plan_head  = plan_head + 1;
+            plan_count = plan_count - 1;
+          end
         end else if (beat_entry >= 0 && !interleave) begin
           chosen = beat_entry;
         end else begin
@@ -467,6 +560,11 @@ module rapla_tb_memory #(
       if (accepted_address) begin
         last_activity = cycle;
         last_aw       = cycle;
+        if (addresses_accepted == 0) begin
+          first_address      = cycle;
+          reads_before_write = reads_accepted;
+        end
+        addresses_accepted = addresses_accepted + 1;
         if (b_hold_quiet > 0 && !b_holding && writes_outstanding == 0) begin
           b_holding = 1'b1;
           holds     = holds + 1;
@@ -522,16 +620,46 @@ module rapla_tb_memory #(
         w_count  = w_count - 2;
         if (offset >= 0) begin
           check_block(offset, block);
-          window[offset] = block;
+          if (written[offset]) begin
+            rewrites = rewrites + 1;
+          end
+          written[offset] = 1'b1;
+          if (!apply_at_response) begin
+            window[offset] = block;
+          end
         end
         writes_done = writes_done + 1;
         if (b_count == WRITE_MAX) begin
           fail("B: more responses owed than the memory model holds");
         end else begin
-          b_offset[(b_head + b_count) % WRITE_MAX] = offset;
-          b_due[(b_head + b_count) % WRITE_MAX]    = cycle + 64'(pick(b_latency_min, b_latency_max));
-          b_error[(b_head + b_count) % WRITE_MAX]  = chance(error_percent);
+          position = (b_head + b_count) % WRITE_MAX;
+          b_offset[position]    = offset;
+          b_due[position]       = cycle + 64'(pick(b_latency_min, b_latency_max));
+          b_error[position]     = chance(error_percent);
+          b_block[position]     = block;
+          b_upper_due[position] = upper_first ? cycle + (b_due[position] - cycle) / 2 : b_due[position];
+          b_upper_set[position] = !apply_at_response || offset < 0;
+          b_lower_set[position] = !apply_at_response || offset < 0;
           b_count = b_count + 1;
+        end
+      end
+
+      // A deferred write takes effect at its response, and with upper_first beat 1 takes effect
+      // halfway there while beat 0 still holds the old data.
+      if (apply_at_response) begin
+        for (int i = 0; i < b_count; i++) begin
+          position = (b_head + i) % WRITE_MAX;
+          if (!b_upper_set[position] && b_upper_due[position] <= cycle) begin
+            window[b_offset[position]][511:256] = b_block[position][511:256];
+            b_upper_set[position] = 1'b1;
+            if (!b_lower_set[position] && b_due[position] > cycle) begin
+              upper_first_writes = upper_first_writes + 1;
+            end
+          end
+          if (!b_lower_set[position] && b_due[position] <= cycle) begin
+            window[b_offset[position]][255:0] = b_block[position][255:0];
+            b_lower_set[position] = 1'b1;
+          end
         end
       end
 
@@ -555,6 +683,13 @@ module rapla_tb_memory #(
         if (axi_bresp != 2'd0) begin
           errors_injected = errors_injected + 1;
         end
+        if (!b_upper_set[b_head] || !b_lower_set[b_head]) begin
+          fail($sformatf("B: response for block %0d before its write took effect", b_offset[b_head]));
+        end
+        if (responses_done == 0) begin
+          first_response = cycle;
+        end
+        responses_done     = responses_done + 1;
         b_head             = (b_head + 1) % WRITE_MAX;
         b_count            = b_count - 1;
         writes_outstanding = writes_outstanding - 1;

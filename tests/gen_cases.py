@@ -47,6 +47,8 @@ class Case:
         self.spare_start = 0
         self.spare_end = 0
         self.ignored_bits = False
+        self.expected_chains = {}
+        self.expected_totals = {}
 
     # vertex numbering inside the window
     def vertex(self, number):
@@ -91,6 +93,28 @@ class Case:
             start += count
         return self.chain(number, blocks, garbage)
 
+    # expectations stated with the case, checked against the model in both revisions
+    def expect_chain(self, number, blocks):
+        self.expected_chains[self.vertex(number)] = [list(entries) for entries in blocks]
+
+    def expect_totals(self, **totals):
+        self.expected_totals.update(totals)
+
+    def check_expectations(self, engine, history, revision):
+        for vertex, blocks in self.expected_chains.items():
+            found = chain_entries(engine, vertex)
+            if found != blocks:
+                raise model.ModelError(f"{self.name} ({revision}): chain of vertex {vertex} is {found}, expected {blocks}")
+        totals = {
+            "reads":       sum(len(stats.reads) for stats in history),
+            "writes":      sum(len(stats.writes) for stats in history),
+            "chain_reads": sum(stats.chain_reads for stats in history),
+            "splits":      sum(stats.summary.splits for stats in history),
+        }
+        for key, value in self.expected_totals.items():
+            if totals[key] != value:
+                raise model.ModelError(f"{self.name} ({revision}): {key} {totals[key]}, expected {value}")
+
     # update generation
     def edges(self, vertex):
         return self.shadow.setdefault(vertex, set())
@@ -101,6 +125,13 @@ class Case:
             value = self.random.randrange(low, high)
             if value not in present:
                 return value
+
+    def fresh_inserts(self, vertex, count):
+        """count inserts of distinct absent edges of one vertex."""
+        chosen = set()
+        while len(chosen) < count:
+            chosen.add(self.fresh_destination(vertex))
+        return [(vertex, destination, model.INSERT) for destination in sorted(chosen)]
 
     def mixed_updates(self, vertex, count, weights=(60, 15, 10, 10, 5)):
         """count updates to one vertex: new inserts, deletes, no-op inserts, no-op deletes and repeats."""
@@ -282,6 +313,7 @@ class Case:
         for eco in (False, True):
             engine = model.Engine(self.edge_base, self.pool_base, self.memory, eco=eco)
             history = engine.run(stream)
+            self.check_expectations(engine, history, "eco" if eco else "base")
             results[eco] = (history, model.window_image(engine.memory, self.window_base, self.window_blocks))
         initial = model.window_image(self.memory, self.window_base, self.window_blocks)
 
@@ -332,6 +364,19 @@ class Case:
         print(f"{self.name:14s} items {len(stream):6d} batches {len(base):3d} pointers {pointer_total:4d} "
               f"splits {sum(splits):4d} reads {params[8]:5d}/{params[9]:5d} writes {params[10]:5d}/{params[11]:5d} "
               f"chain {params[12]:4d}/{params[13]:4d}")
+
+
+def chain_entries(engine, vertex):
+    """Entries of each block of a vertex's chain in a model's memory."""
+    blocks, address, seen = [], engine.home_address(vertex), set()
+    while address not in seen:
+        seen.add(address)
+        block = engine.read(address)
+        blocks.append(block.entries)
+        if block.next == 0:
+            return blocks
+        address = engine.pool_address(block.next)
+    raise model.ModelError(f"chain of vertex {vertex} has a loop")
 
 
 # ----------------------------------------------------------------------------
@@ -659,6 +704,100 @@ def case_ring_zero():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Memory-ordering cases
+# ----------------------------------------------------------------------------
+
+# A read of batch 1 after a write of batch 0 to the same block.
+def case_order_raw():
+    case = Case("order_raw", 1414, 0x0B_4000_0000, 16, 16)
+    five = case.chain(5, [[10, 20]])
+    six = case.chain(6, [[10]])
+    case.batch([(five, 30, model.INSERT), (six, 11, model.INSERT)], shuffle=False)
+    case.batch([(five, 40, model.INSERT)])
+    case.expect_chain(5, [[10, 20, 30, 40]])
+    case.expect_chain(6, [[10, 11]])
+    case.expect_totals(reads=3, writes=3, chain_reads=0, splits=0)
+    return case
+
+
+# Two home blocks with live words in both beats, in two batches.
+def case_read_interleave():
+    case = Case("read_interleave", 1515, 0x0C_0000_0000, 16, 16)
+    three = case.home(3, 12)
+    four = case.home(4, 11)
+    updates = case.fresh_inserts(three, 1) + case.fresh_inserts(four, 1)
+    updates += [(three, sorted(case.edges(three))[10], model.DELETE), (four, sorted(case.edges(four))[9], model.DELETE)]
+    case.batch(updates)
+    case.batch(case.fresh_inserts(three, 2) + case.fresh_inserts(four, 2))
+    case.expect_chain(3, [sorted(case.edges(three))])
+    case.expect_chain(4, [sorted(case.edges(four))])
+    case.expect_totals(reads=4, writes=4, chain_reads=0, splits=0)
+    return case
+
+
+# A chain read of batch 0 while the home reads of batch 1 wait at the barrier.
+def case_chain_barrier():
+    case = Case("chain_barrier", 1616, 0x0D_0000_0000, 72, 8)
+    seven = case.chain(7, [list(range(1, 16)), [100]])
+    others = [case.home(number, case.random.randint(0, 10)) for number in range(8, 69)]
+    case.batch([(seven, 200, model.INSERT)])
+    case.batch([update for vertex in others for update in case.fresh_inserts(vertex, 1)])
+    case.expect_chain(7, [list(range(1, 16)), [100, 200]])
+    case.expect_totals(reads=63, writes=62, chain_reads=1, splits=0)
+    return case
+
+
+# The chain read of the oldest vertex while batch 0 holds every staging entry it can take.
+def case_chain_entries():
+    case = Case("chain_entries", 1919, 0x0D_4000_0000, 136, 8)
+    seven = case.chain(7, [list(range(1, 16)), [100]])
+    held = [case.home(number, case.random.randint(0, 10)) for number in range(8, 70)]
+    waiting = [case.home(number, case.random.randint(0, 10)) for number in range(70, 131)]
+    case.batch([(seven, 200, model.INSERT)] + [update for vertex in held for update in case.fresh_inserts(vertex, 1)])
+    case.batch([update for vertex in waiting for update in case.fresh_inserts(vertex, 1)])
+    case.expect_chain(7, [list(range(1, 16)), [100, 200]])
+    case.expect_totals(reads=125, writes=124, chain_reads=1, splits=0)
+    return case
+
+
+# A split of batch 0 with the free list empty while batch 1 fills the staging entries.
+def case_split_entries():
+    case = Case("split_entries", 1717, 0x0E_0000_0000, 72, 8)
+    one = case.home(1, 15)
+    others = [case.home(number, case.random.randint(0, 10)) for number in range(2, 63)]
+    case.batch(case.fresh_inserts(one, 1), policy="late")
+    case.batch([update for vertex in others for update in case.fresh_inserts(vertex, 1)], policy="after")
+    entries = sorted(case.edges(one))
+    case.expect_chain(1, [entries[:8], entries[8:]])
+    case.expect_totals(reads=62, writes=63, chain_reads=0, splits=1)
+    return case
+
+
+# The same split with the free list empty while batch 0 itself holds every entry it can take.
+def case_split_held():
+    case = Case("split_held", 2020, 0x0E_4000_0000, 136, 8)
+    one = case.home(1, 15)
+    held = [case.home(number, case.random.randint(0, 10)) for number in range(2, 64)]
+    waiting = [case.home(number, case.random.randint(0, 10)) for number in range(64, 125)]
+    case.batch(case.fresh_inserts(one, 1) + [update for vertex in held for update in case.fresh_inserts(vertex, 1)],
+               policy="late")
+    case.batch([update for vertex in waiting for update in case.fresh_inserts(vertex, 1)], policy="after")
+    entries = sorted(case.edges(one))
+    case.expect_chain(1, [entries[:8], entries[8:]])
+    case.expect_totals(reads=124, writes=125, chain_reads=0, splits=1)
+    return case
+
+
+# Twenty records of one vertex fill a home entry and a continuation entry.
+def case_continuation():
+    case = Case("continuation", 1818, 0x0F_4000_0000, 8, 8)
+    two = case.home(2, 4)
+    case.batch(case.fresh_inserts(two, 20), policy="ahead")
+    case.expect_totals(reads=1, writes=3, chain_reads=0, splits=2)
+    return case
+
+
 def all_cases():
     return [
         case_workload(),
@@ -675,6 +814,13 @@ def all_cases():
         case_ring_cut(),
         small_case("ring", 1212, 0x09_0000_0000, [300, 400, 300], homes=256),
         case_ring_zero(),
+        case_order_raw(),
+        case_read_interleave(),
+        case_chain_barrier(),
+        case_chain_entries(),
+        case_split_entries(),
+        case_split_held(),
+        case_continuation(),
     ]
 
 
