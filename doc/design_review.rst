@@ -137,8 +137,10 @@ The first review gave the nine findings in this table.
        node loops stay within about 60 um, and the bank read data are
        registered once outside the loops. The budget now takes 66 ps and 22
        to 25 gates (specification, sections 6.2 and 11).
-     - flow run w12 for the placement. No sign-off run has been recorded
-       for the setup slack yet.
+     - placement run place-369650c (worst placed setup slack +40.9 ps at
+       the slow corner, ideal clocks). The tree is not held in its band
+       there: it is placed among the run buffer rows (runs/, section 2.2).
+       No sign-off run has been recorded for the setup slack yet.
 
 The first review also checked these items and found them sound: two passes
 from 12 ways up, the 2,048-cycle schedule and 2,000 cycles per 1,000 updates

@@ -8,8 +8,8 @@ Rapla-ASM integration notes
 Rapla-ASM is one flat hardened block on ASAP7, placed sixteen times on the
 chip, one engine for each DDR5-7200 subchannel. The outline is a 4:1
 rectangle with the short edges north and south, about 100 um by 400 um at
-the first floorplan (the specification, section 6.1). The outline at 12
-ways is from flow run w12, see runs/. The north edge faces
+the first floorplan (the specification, section 6.1), and 107.46 um by
+432.00 um at 12 ways. The north edge faces
 the host fabric and the register ring, the south edge abuts the memory
 controller, and the long east and west edges abut the neighbouring engines.
 

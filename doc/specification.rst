@@ -896,14 +896,15 @@ removed to reach a size.
 ways would come nearest to 50,000 placed cells, but a batch then needs three
 passes, 3,072 cycles per full batch or 3,000 per 1,000 updates as section
 4.1 gives, which misses the limit of 2,000. 12 is the smallest value with
-two passes. The cell count at 12 ways, from the synthesis of the placement
-run, is from flow run w12, see runs/.
+two passes. At 12 ways the synthesis of the placement run place-369650c
+gives 74,082 cells (section 5.3).
 
 5.3 Measured size
 -----------------
 
-The measured figures come from the first synthesis and from flow run w12.
-This table holds them.
+The measured figures come from the first synthesis (run trial16) and from
+the placement run place-369650c, both recorded in runs/. This table holds
+them.
 
 .. list-table::
    :header-rows: 1
@@ -912,7 +913,7 @@ This table holds them.
    * - Item
      - Estimate
      - Trial, 16 ways
-     - w12, 12 ways
+     - place-369650c, 12 ways
    * - ``MERGE_WAYS``
      - 16
      - 16
@@ -920,27 +921,27 @@ This table holds them.
    * - Synthesized cells
      - 37,000
      - 83,737
-     - from flow run w12, see runs/
+     - 74,082
    * - Flip-flops and clock gates
      - about 14,000 flip-flops
      - not reported
-     - from flow run w12, see runs/
+     - 14,804 flip-flops and 173 clock gates (run place-e89693a, same RTL of the sort path)
    * - Placed cells
      - 50,000
      - not placed
-     - from flow run w12, see runs/
+     - 73,199, besides 5,079 taps and end caps
    * - Core outline
      - 100 x 400 um
      - not placed
-     - from flow run w12, see runs/
+     - 107.46 x 429.84 um (die 107.46 x 432.00 um)
    * - Utilization at the first floorplan
      - 50%
      - not placed
-     - from flow run w12, see runs/
+     - 50%
    * - SLVT share of cells
      - at most 25%
      - not placed
-     - from flow run w12, see runs/
+     - 1 of 73,199 cells
 
 6 Floorplan
 ===========
@@ -979,8 +980,9 @@ with a core of about 100 by 400 um. The die adds a margin of four rows north
 and south for the pins. The flow repeats this computation on the
 synthesized area, and widens the core if the facing macros would leave less
 than their channel (section 6.3). The first synthesis at 16 ways took 22,900
-um^2 with the macros, before scan, against the 20,193 um^2 of this table. The
-outline at 12 ways is from flow run w12, see runs/.
+um^2 with the macros, before scan, against the 20,193 um^2 of this table. At
+12 ways the synthesis gives 21,725 um^2, and the core comes out 107.46 by
+429.84 um (run place-369650c).
 
 6.2 Bands
 ---------

@@ -69,13 +69,23 @@ not reach.
      - \-
      - \-
      - 23,158 (51%)
+   * - place-369650c
+     - 369650c
+     - detailed placement
+     - +40.9
+     - 0.0
+     - -14.5
+     - \-
+     - \-
+     - 23,307 (50%)
 
 The runs ``place-w12``, ``cts-w12`` and ``route-w12`` used the flow scripts
 as they stood before commit e89693a, which committed them with later
 changes (the scan-enable tree, the spare cell supplies and the M8 via
 stacks); their figures are therefore not reproducible from a commit. The run
 ``place-e89693a`` used the flow scripts of commit e89693a on the RTL of
-commit 6b2d0d0.
+commit 6b2d0d0. ``place-369650c`` ran in a clean worktree of commit 369650c
+(``make place NUM_CORES=6``).
 
 2 Records
 =========
@@ -111,7 +121,8 @@ decision::
                                   1152.0 v u_block_path.u_merge.look_0[2]$_SDFF_PP0_/D
                             -100.2   slack (VIOLATED)
 
-The layout picture (runs/place_e89693a.png) shows the merge band, 105.5 to
+The layout picture of place-369650c (runs/place_369650c.png) shows, as in
+place-e89693a, the merge band, 105.5 to
 211.3 um from the south edge, nearly empty: the placer keeps the merge tree
 among the run buffer rows whose banks it reads, and nothing holds it in the
 band that the plan gives it. The band's height follows from placing the
@@ -119,9 +130,32 @@ other bands from the core edges.
 
 The path is the compare of the current update, a wide reduction into the
 entry-switch decision and its fanout of more than 19 loads. The same logic
-met timing in place-w12, so it has no margin against placement. The cause
-is in the RTL, and the decision is being restructured so that it settles
-well inside the cycle.
+met timing in place-w12, so it had no margin against placement. The cause
+was in the RTL. Commit 369650c takes the membership test from the
+registered last entry with one compare, keeps the 495-bit update register
+off the late decision and chooses the output-queue enqueue late from
+prepared values; the port traces of all twelve runs are unchanged
+(runs/traces.rst). place-369650c then met timing with 40.9 ps to spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - WNS (ps)
+     - TNS (ns)
+     - Worst path
+   * - place-e89693a
+     - -100.2
+     - -20.9
+     - ``u_merge.updates[28]`` to ``u_merge.look_0[2]``
+   * - place-369650c
+     - +40.9
+     - 0.0
+     - ``u_merge.updates[25]`` to ``u_merge.w_slots[242]``
+
+At 369650c synthesis gives 74,082 cells (21,725 um2 with the macros), and
+placement 73,199 cells besides 5,079 taps and end caps, one of them SLVT.
+The die is 107.46 x 432.00 um.
 
 2.3 Clock tree trial (cts-w12)
 ------------------------------
