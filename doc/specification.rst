@@ -1529,7 +1529,10 @@ lists.
    * - axi_random
      - Read latency of 1 to 400 cycles, read data returned out of order and
        interleaved by ID, 3% error responses, and blocks with nonzero words
-       above their count.
+       above their count. Two cases from the AXI message model: a read of a
+       block right after its write in the previous batch, with write
+       responses 300 cycles late and beat 1 applied first in a variant, and
+       read beats of two IDs interleaved beat by beat.
    * - splits
      - Every staging entry in use while the oldest vertex splits, 16 and 40
        inserts to one vertex, 942 surviving records to one vertex (63
@@ -1537,11 +1540,16 @@ lists.
        or fall on the eighth entry, late pointers, and blocks at the top of
        the 40-bit address space with the highest vertex numbers and block
        indices. Read latency of 50 to 300 cycles, out of order and
-       interleaved.
+       interleaved. Cases from the staging model: a chain read while the
+       next batch's reads wait at the barrier with 63 entries held and
+       3,000-cycle reads, and a continuation entry with 500-cycle reads
+       and responses.
    * - freelist
      - Pointers sent after the updates that need them, in mid-batch and one
-       batch late, and a batch of more than 256 splits refilled from the
-       credits.
+       batch late, and a batch of 332 splits refilled from the credits with
+       256 pointers outstanding at the peak. A case from the staging model:
+       a split with 63 entries held and its pointer sent 1,000 cycles
+       late.
    * - batch_sizes
      - Batches of 1 and 1,024 updates, cut batches, a batch whose blocks are
        all unchanged, a batch whose records all cancel in the ECO revision,
