@@ -15,6 +15,7 @@ module rapla_asm_tb;
   localparam int CYCLE_LIMIT = 1500000;
   localparam int CORE_MIN    = 16;
   localparam int RING_MIN    = 4;
+  localparam int CUT_TAIL    = 32;
   localparam int WRITE_LIMIT = 128;
   localparam realtime DRIVE_DELAY = 100ps;
 
@@ -390,6 +391,22 @@ module rapla_asm_tb;
       if (configured && busy_history == 4'b0000 && sts_busy) begin
         fail("sts_busy high with no summary owed and no AXI transaction outstanding");
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // First read address after a core reset
+  // --------------------------------------------------------------------------
+
+  logic [39:0] first_read_address = '0;
+  bit          first_read_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      first_read_seen = 1'b0;
+    end else if (axi_arvalid && axi_arready && !first_read_seen) begin
+      first_read_address = axi_araddr;
+      first_read_seen    = 1'b1;
     end
   end
 
@@ -808,6 +825,119 @@ module rapla_asm_tb;
     busy_check = 1'b1;
     finish_case();
     wait_config();
+    run_core_cut();
+  endtask
+
+  // A core reset of minimum length starting in each clk cycle of a configuration transfer. The two
+  // base sets of core_cut_a and core_cut_b differ in both halves of both bases, and every mix of
+  // their halves, or zero, reads outside the window. The window runs from the ring edge that drives
+  // the commit header to the CONFIG_STATUS response that shows the acknowledge, plus CUT_TAIL
+  // cycles for the core to drop its acknowledge and the station to see it low.
+  task automatic run_core_cut();
+    string       names  [2];
+    logic [39:0] edges  [2];
+    logic [39:0] pools  [2];
+    int          landed [2];
+    int          target;
+    int          found;
+    int          window;
+    int          mismatches;
+    logic [63:0] start;
+    logic [31:0] status;
+
+    names = '{"core_cut_a", "core_cut_b"};
+    for (int i = 0; i < 2; i++) begin
+      load_case(names[i]);
+      edges[i]  = edge_base;
+      pools[i]  = pool_base;
+      landed[i] = 0;
+    end
+    busy_check    = 1'b0;
+    u_host.enable = 1'b0;
+    configure(edges[0], pools[0]);
+
+    // length of an undisturbed transfer
+    write_bases(edges[1], pools[1]);
+    fork
+      u_ring.drive_frame({2'b01, 6'd0, 16'd0, REG_COMMIT}, 32'd1);
+      begin
+        @(posedge ring_clk);
+        start = cycle;
+      end
+    join
+    u_ring.drive_idle();
+    u_ring.expect_frame({2'b01, 6'd63, 16'd0, REG_COMMIT}, 32'd1, "write acknowledge of the commit");
+    status = '0;
+    for (int poll = 0; poll < 200 && status[1:0] != 2'b10; poll++) begin
+      u_ring.read_register(REG_CONFIG, status);
+    end
+    if (status[1:0] != 2'b10) begin
+      fail($sformatf("CONFIG_STATUS stays %h after a commit", status));
+    end
+    window = int'(cycle - start) + CUT_TAIL;
+    $display("BENCH NOTE core reset sweep over %0d clk cycles from the commit", window);
+    target = 1;
+
+    for (int offset = 0; offset < window; offset++) begin
+      target = 1 - target;
+      load_case(names[target]);
+      u_host.enable = 1'b1;
+      write_bases(edges[target], pools[target]);
+      fork
+        begin
+          u_ring.drive_frame({2'b01, 6'd0, 16'd0, REG_COMMIT}, 32'd1);
+          u_ring.drive_idle();
+          u_ring.expect_frame({2'b01, 6'd63, 16'd0, REG_COMMIT}, 32'd1, "write acknowledge of the commit");
+        end
+        begin
+          @(posedge ring_clk);
+          #(DRIVE_DELAY);
+          repeat (offset) core_edge();
+          rst_n = 1'b0;
+          repeat (5) core_edge();
+          restart_host();
+          reload_window();
+          repeat (CORE_MIN - 7) core_edge();
+          rst_n = 1'b1;
+        end
+      join
+      wait (rst_n && core_high_edges >= 3);
+      note_first_cycle($sformatf("core reset at offset %0d", offset));
+      busy_check = 1'b1;
+      wait_summaries(1);
+      wait_idle();
+      busy_check = 1'b0;
+
+      // bases seen in the first read, then the image of that set
+      found = -1;
+      for (int i = 0; i < 2; i++) begin
+        if (first_read_seen && first_read_address - edges[i] < 40'd256) begin
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("core reset at offset %0d: first read at %h is under neither base set", offset, first_read_address));
+        found = target;
+      end
+      // A reset ahead of the commit can bring the previous bases.
+      landed[found == target ? 1 : 0]++;
+      if (found != target) begin
+        $display("BENCH NOTE core reset at offset %0d came back with the previous bases", offset);
+      end
+      u_memory.compare({"tests/cases/", names[found], eco ? "/mem_eco.hex" : "/mem_base.hex"}, mismatches);
+      if (u_host.next_item != u_host.item_count || u_memory.reads_accepted != 2 || u_memory.writes_done != 3
+          || u_host.credits != 1) begin
+        fail($sformatf("core reset at offset %0d: %0d records, %0d reads, %0d writes, %0d credits", offset,
+                       u_host.next_item, u_memory.reads_accepted, u_memory.writes_done, u_host.credits));
+      end
+      if (mismatches != 0) begin
+        fail($sformatf("core reset at offset %0d: bases of %s, %0d window blocks differ", offset, names[found], mismatches));
+      end
+      wait_config();
+    end
+    $display("BENCH NOTE core reset sweep: %0d resets came back with the new bases, %0d with the previous",
+             landed[1], landed[0]);
+    u_host.enable = 1'b0;
   endtask
 
   task automatic run_reset_ring();

@@ -704,6 +704,35 @@ def case_ring_zero():
     return case
 
 
+# Two base sets whose high and low halves differ, in one window of 16 blocks.
+# Every mix of their halves, and zero, lies outside the window.
+CUT_WINDOW = 0x06_FFFF_FE00
+CUT_REGION = {"core_cut_a": 0x06_FFFF_FE00, "core_cut_b": 0x07_0000_0000}
+
+
+def case_core_cut(name):
+    case = Case(name, 2121, CUT_REGION[name], 4, 4)
+    one = case.home(1, 15)
+    two = case.home(2, 6)
+    updates = case.fresh_inserts(one, 1) + case.fresh_inserts(two, 1)
+    updates.append((two, sorted(case.edges(two))[2], model.DELETE))
+    case.batch(updates, policy="after")
+    case.expect_totals(reads=2, writes=3, chain_reads=0, splits=1)
+    return case
+
+
+def core_cut_cases():
+    cases = [case_core_cut(name) for name in CUT_REGION]
+    shared = {}
+    for case in cases:
+        shared.update(case.memory)
+    for case in cases:
+        case.memory = {address: list(words) for address, words in shared.items()}
+        case.window_base = CUT_WINDOW
+        case.window_blocks = 16
+    return cases
+
+
 # ----------------------------------------------------------------------------
 # Memory-ordering cases
 # ----------------------------------------------------------------------------
@@ -814,6 +843,7 @@ def all_cases():
         case_ring_cut(),
         small_case("ring", 1212, 0x09_0000_0000, [300, 400, 300], homes=256),
         case_ring_zero(),
+        *core_cut_cases(),
         case_order_raw(),
         case_read_interleave(),
         case_chain_barrier(),
