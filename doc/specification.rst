@@ -1560,7 +1560,10 @@ lists.
    * - reset_core
      - Core reset alone at minimum length in mid-traffic with reads
        outstanding, and an update offered in the first cycle after. The
-       ring registers keep their values.
+       ring registers keep their values. Then a core reset at minimum
+       length starting in each of 82 clk cycles of a configuration
+       transfer: the core comes back with the previous or the new bases,
+       never zero or mixed ones.
    * - reset_ring
      - Ring reset alone at minimum length during a snapshot and again in
        mid-traffic, and a ring access in the first cycle after. The
@@ -1595,9 +1598,10 @@ These cases have no run yet, as this table gives.
    * - A vertex with more than 64 entries
      - No run covers it yet. The largest vertex of any run takes 63
        entries.
-   * - Core reset in each phase of a configuration or snapshot transfer
-     - No run covers it yet. reset_core resets the core once, in
-       mid-traffic.
+   * - Core reset in each phase of a snapshot transfer
+     - No run covers it yet. The ring unit bench sweeps it (261 start
+       points); the top-level bench covers the configuration transfer
+       only.
    * - Ring reset in each phase of a snapshot transfer
      - No run covers it yet. reset_ring cuts one snapshot.
    * - Rate at one update per vertex (section 4.6)
