@@ -539,6 +539,44 @@ def case_splits():
     # batch 6
     updates = case.mixed_updates(heavy, 40) + case.mixed_updates(case.vertex(290), 10)
     case.batch(updates, policy="after")
+
+    # batches 7 to 9: updates around the last entry of a first and a middle block of every count
+    # The two sets of last entries have every bit set between them, so a lost bit of the last entry
+    # moves some update past the block it belongs to.
+    numbers = [*range(223, 230), *range(245, 250), *range(283, 290), *range(294, 300)]
+    lasts = [(0xFFFF_FDFF, 0xFFFF_FFFD)] * 15 + [(0x7FFF_FFFF, 0xFFFF_FFFE)] * 10
+    counts = [*range(1, 16), 6, 1, 3, 5, 7, 8, 9, 11, 13, 15]
+    around = []
+    for number, (first_last, middle_last), count in zip(numbers, lasts, counts):
+        first = [first_last - 8 * step for step in reversed(range(count))]
+        middle = [middle_last - 8 * step for step in reversed(range(count))]
+        around.append((case.chain(number, [first, middle, [0xFFFF_FFFF]]), first_last, middle_last))
+    case.expect_chain(228, [[0xFFFF_FDFF - 8 * step for step in range(5, 0, -1)],
+                            [0xFFFF_FFFD - 8 * step for step in range(5, 0, -1)],
+                            [0xFFFF_FFFD, 0xFFFF_FFFE, 0xFFFF_FFFF]])
+
+    # no-op updates below and at each last entry, then one just above it
+    updates = []
+    for vertex, first_last, middle_last in around:
+        above = model.DELETE if middle_last + 1 in case.edges(vertex) else model.INSERT
+        updates += [(vertex, first_last - 1, model.DELETE), (vertex, first_last, model.INSERT),
+                    (vertex, first_last + 1, model.DELETE), (vertex, middle_last - 1, model.DELETE),
+                    (vertex, middle_last, model.INSERT), (vertex, middle_last + 1, above)]
+    case.batch(updates, policy="ahead")
+
+    # an insert just below each last entry, then a delete of the old last entry
+    updates = []
+    for vertex, first_last, middle_last in around:
+        updates += [(vertex, first_last - 1, model.INSERT), (vertex, first_last, model.DELETE),
+                    (vertex, middle_last - 1, model.INSERT), (vertex, middle_last, model.DELETE)]
+    case.batch(updates, policy="ahead")
+
+    # a delete of each new last entry, then an insert beyond the middle block
+    updates = []
+    for vertex, first_last, middle_last in around:
+        updates += [(vertex, first_last - 1, model.DELETE), (vertex, middle_last - 1, model.DELETE),
+                    (vertex, middle_last, model.INSERT)]
+    case.batch(updates, policy="after")
     case.spare_end = 5
     return case
 
