@@ -1687,6 +1687,15 @@ These weaknesses are known and not resolved.
 #. The staging model checks a barrier that counts tokens. The RTL keeps one
    flag and holds the token at the merger, and that form is not
    model-checked.
-#. Write data of a block wait for its address to be on the channel, never
-   for ``axi_awready``. Blocks leave one at a time, so a memory controller
-   that accepts the address only after the data still sees both.
+#. One mutant of the mutation check survives: in a merge-tree leaf, the
+   term ``~group_follows`` of the final-pass advance stuck at 1. The term
+   is redundant, since in the final pass no further group of the same pass
+   can follow (the next group would start at position 1,152 or later of a
+   batch of at most 1,024 records), and no run changes a port with the
+   mutant on. It is listed rather than removed from the design.
+#. The merge tree is not held in its band by the floorplan. The placer
+   puts it among the run buffer rows, and the band below them stays
+   nearly empty. Timing is met there, but the node loops are not bounded
+   to 60 um by construction.
+#. The block holds about 74,000 cells against the 50,000 of the
+   requirements (section 5.3).
