@@ -72,8 +72,9 @@ export SPARE_TIE_CELL        = $(TIELO_CELL_AND_PORT)
 
 # ---------------------------------------------------------------- clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/scripts/cts_pre.tcl
 export POST_CTS_TCL           = flow/scripts/cts_post.tcl
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 0
 
 # ---------------------------------------------------------------- reports

@@ -293,6 +293,13 @@ proc root_port {iterm} {
 }
 
 # The scan input pin that the net drives, past buffers
+# Repeaters that a chain may pass: buffers, inverters and the hold cells
+# that repair puts on the shift paths
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr { [string match BUF* $master] || [string match INV* $master] || [string match HB* $master] }]
+}
+
 proc scan_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -303,7 +310,7 @@ proc scan_loads {net} {
     set pin [[$iterm getMTerm] getName]
     if { $pin == "SI" } {
       lappend found $inst
-    } elseif { [string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]] } {
+    } elseif { [is_repeater $inst] } {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
     }
   }
@@ -319,7 +326,7 @@ proc reaches_port {net name} {
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] } {
       set inst [$iterm getInst]
-      if { [string match BUF* [[$inst getMaster] getName]] && [reaches_port [[$inst findITerm Y] getNet] $name] } {
+      if { [is_repeater $inst] && ![string match INV* [[$inst getMaster] getName]] && [reaches_port [[$inst findITerm Y] getNet] $name] } {
         return 1
       }
     }

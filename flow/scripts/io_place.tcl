@@ -12,6 +12,16 @@ set dbu   [rapla::dbu]
 set die   [$block getDieArea]
 set width [expr { [$die dx] / double($dbu) }]
 
+# The read-channel registers feed the read staging macros, whose pins face
+# the channel. With the pins under a macro, the registers sat in the strip
+# below it and their nets crossed that strip sideways until M2, M4 and M6
+# overflowed, so the read channel starts 4 um west of the macro's edge.
+set staging_east 0.0
+foreach inst [rapla::macros $rapla::rdstage] {
+  set staging_east [expr { max($staging_east, [[$inst getBBox] xMax] / double($dbu)) }]
+}
+set read_from [expr { ($staging_east - 4.0) / $width }]
+
 # Region, as fractions of the edge from its west end, and the ports in it
 set regions {
   top    0.030 0.360 {upd_*}
@@ -20,12 +30,15 @@ set regions {
   top    0.496 0.504 {clk}
   top    0.506 0.740 {sts_*}
   top    0.740 0.970 {ring_*}
-  bottom 0.020 0.490 {axi_ar* axi_r*}
+  bottom read   0.490 {axi_ar* axi_r*}
   bottom 0.510 0.980 {axi_aw* axi_w* axi_b*}
 }
 
 set assigned {}
 foreach {edge low high patterns} $regions {
+  if { $low == "read" } {
+    set low $read_from
+  }
   set names {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
