@@ -78,6 +78,19 @@ not reach.
      - \-
      - \-
      - 23,307 (50%)
+   * - cts2
+     - 369650c
+     - global route
+     - +3.5
+     - 0.0
+     - +5.8
+     - 0
+     - \-
+     - \-
+
+The run ``cts2`` used the flow of commit 97e6ef9 (the clock tree and pin
+changes of section 2.5) on the RTL of commit 369650c; its slack and hold are
+at global route.
 
 The runs ``place-w12``, ``cts-w12`` and ``route-w12`` used the flow scripts
 as they stood before commit e89693a, which committed them with later
@@ -179,7 +192,69 @@ registers and the pins of the read staging macros meet. The 10.8 um strip
 of rows for the port registers under the staging macros is too narrow for
 the 267 read-channel inputs. Detailed routing was not started.
 
-2.5 Not run
+2.5 Clock tree and global route to the plan (cts2)
+--------------------------------------------------
+
+The worst hold paths of the tree before repair were read first. Scan shift
+neighbours on far branches of the tree dominate (5,370 endpoints at FF),
+for example ``u_sort_path.u_former.out_entry[361]`` into
+``u_sort_path.u_tree.leaf[20].u_leaf.request_hot[5]/SI`` at -62.5 ps, with
+launch at 246.9 ps, capture at 340.8 ps and 7.5 ps of reconvergence credit.
+Functional misses were at port registers (700 at FF) and elsewhere (1,238).
+A larger hold margin was therefore not the remedy. The fixes put into this
+run: the SRAM clock pins are disconnected before the tree and each SRAM is
+joined afterwards through a buffer at a tap about 80 ps ahead of the
+register mean at FF; clock wires are estimated on M5; gated branches are
+balanced by the tree builder; the SDC is read again before repair at both
+corners, with the hold delay cells allowed for hold repair only and a hold
+margin of 6 ps. The read-channel pins, which the pin placer had bunched at
+x 15 to 40 um under the macro corner, now lie in the read staging channel
+(x 29.25 to 52.44 um). This table gives the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-w12, route-w12
+     - cts2
+   * - Setup after the tree, before and after repair (ps)
+     - -270.8 (report), +8.0
+     - -84.6, +0.2
+   * - Hold after the tree, before and after repair (ps)
+     - -146.8 after repair (RSZ-0064)
+     - -78.2, +5.7
+   * - Hold buffers at the tree
+     - 7,736
+     - 3,355, and 713 more at global route
+   * - Mean register arrival, SS and FF (ps)
+     - 660 at the worst register
+     - 450.0 and 293.0
+   * - Register skew, SS and FF (ps)
+     - 331 against a clock gate
+     - 95.5 and 63.9
+   * - Port registers against the mean, SS (ps)
+     - \-
+     - -25.8 to +40.1
+   * - Port registers against the mean, FF (ps)
+     - \-
+     - -16.8 to +22.7
+   * - Global route overflow
+     - 81
+     - 0
+   * - Setup and hold at global route (ps)
+     - \-
+     - +3.5 and +5.8
+
+The port registers lie within the 55 ps that sign-off allows but not within
+the plan's 30 ps on the late side (``axi_*``, +40.1 ps at SS). The trunk is
+the tree builder's own long-wire buffering (two BUFx12f repeaters down the
+middle of the strip), not a hand-placed trunk. The hold cells (7,114
+HB4xp67 in the database) are barred by the platform for other uses, and
+their pin access in detailed routing is untested. Ordering the scan chains
+by clock tree leaf would cut the shift hold repair further. One slew miss
+remains at global route, ``spare_87_sdfh/QN`` at 332 ps against 320 ps.
+
+2.6 Not run
 -----------
 
 No run has reached detailed routing, so no DRC count, antenna, IR drop,
