@@ -101,7 +101,9 @@ The first review gave the nine findings in this table.
      - A trunk carries the clock to the middle of the strip, and a
        length-matched tree drives all registers within about 30 ps of the
        mean (specification, section 7.2).
-     - No run covers it yet. No clock tree run has been recorded.
+     - Clock tree run cts2 (runs/, section 2.5): port registers -25.8 to
+       +40.1 ps from the mean at SS and -16.8 to +22.7 ps at FF, within
+       the 55 ps of sign-off but not the plan's 30 ps. No routed run yet.
    * - DR-7
      - The next block of a chained vertex could be read only after the
        merger reached the vertex, costing a memory round trip in order,
@@ -188,9 +190,9 @@ The second review gave the four cases in this table.
        free once its block is loaded, and never allocates an entry.
        Continuation entries are allocated in order like any entry
        (specification, section 3.2).
-     - staging model (staging_chain_needs_entry). splits has chain reads
-       with many entries in use, but no run is known to reach a chain read
-       with every entry in use.
+     - staging model (staging_chain_needs_entry); the splits run, case
+       chain_entries (a chain read while 63 entries are held and the next
+       batch's reads wait at the barrier, 3,000-cycle reads).
    * - DR-12
      - A ring reset during a configuration transfer cleared the request and
        the base registers at one edge, while the core's synchronizer still
@@ -296,9 +298,9 @@ its own. This table gives them with the check of each change.
        write to it, so a chain read cannot overtake a write to its block
        (specification, section 3.2).
      - staging model (staging_chain_behind_home, and the cover of a chain
-       read while every entry is in use and the barrier holds reads).
-       splits and axi_random have chain reads, but no run is known to reach
-       a chain read that meets held home reads.
+       read while every entry is in use and the barrier holds reads); the
+       splits run, cases chain_barrier and chain_entries, where the chain
+       read meets home reads held at the barrier.
    * - CH-5
      - A home entry parks 14 updates and keeps its vertex in its write
        staging word, and a continuation entry parks 15. Case: the merger
