@@ -8,6 +8,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Register arrays become one register per word before synthesis proper:
+# memory_share would otherwise merge words into wide ones (a 15-word array
+# came out as registers of 8 and 7 words), and the registers would no
+# longer carry the names of the RTL's words
+yosys proc
+memory -nowiden
+
 # The SRAM macros are black boxes; keep every one of them
 setattr -set keep 1 t:fakeram*
 
