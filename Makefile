@@ -48,6 +48,7 @@ PLACE_INPUTS   = $(FLOW_COMMON) flow/scripts/detail_place_post.tcl
 CTS_INPUTS     = $(FLOW_COMMON) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
                   flow/scripts/cts_sram.tcl flow/scripts/cts_arrivals.tcl
 ROUTE_INPUTS   = $(FLOW_COMMON)
+ECO_INPUTS     = $(FLOW_COMMON) flow/scripts/eco.tcl flow/scripts/cts_arrivals.tcl
 FINAL_INPUTS   = $(FLOW_COMMON) flow/scripts/final_report_pre.tcl
 
 TOOL_VERSIONS  := $(shell { yosys -V; $(OPENROAD) -version; } 2>/dev/null | tr -d '\n')
@@ -70,7 +71,7 @@ define run_stage
 endef
 
 # ---------------------------------------------------------------- flow stages
-.PHONY: synth floorplan global_place place cts route final
+.PHONY: synth floorplan global_place place cts route eco final
 
 synth:
 	$(call run_stage,synth,,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -90,8 +91,14 @@ cts: place
 route: cts
 	$(call run_stage,route,cts,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,do-route)
 
-final: route
-	$(call run_stage,final,route,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-finish do-gds)
+# The ECO reads the router's own database (5_3_fillcell.odb) and its result
+# stands in for 5_route.odb, which the final stage reads.
+eco: route
+	$(call run_stage,eco,route,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run)
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+
+final: eco
+	$(call run_stage,final,eco,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-finish do-gds)
 
 # ---------------------------------------------------------------- checks
 .PHONY: ci-flow ci-check check-floorplan signoff-early

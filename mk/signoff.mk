@@ -1,12 +1,27 @@
 # ----------------------------------------------------------------------------
 # signoff.mk: whole sign-off run on the rebuilt block
 # ----------------------------------------------------------------------------
-# make signoff rebuilds every stage whose inputs changed, down to the GDS, and
-# then runs the sign-off command on it. It takes hours and runs outside CI.
+# make signoff rebuilds every stage whose inputs changed, down to the GDS,
+# then runs the sign-off command and the project's own checks of what the
+# command does not measure. Every step runs; the target fails if any did.
+# It takes hours and runs outside CI.
 
 SIGNOFF_CORES ?= 8
+FINAL_ODB     := build/flow/results/asap7/rapla_asm/base/6_final.odb
 
-.PHONY: signoff
+.PHONY: signoff signoff-own
 
 signoff: final
-	signoff run signoff/rapla_asm.toml -j $(SIGNOFF_CORES)
+	@status=0; \
+	signoff run signoff/rapla_asm.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+# Floorplan, pin, macro, SLVT and scan targets on the final database, the
+# scan shift of the final netlist, and the four-state reset check
+signoff-own:
+	@status=0; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory scan-shift-selftest || status=1; \
+	$(MAKE) --no-print-directory fourstate-selftest || status=1; \
+	exit $$status
