@@ -1289,8 +1289,10 @@ registers and chain 16 the ``ring_clk`` registers, on ``scan_in[16]`` and
 and ties ``scan_out`` low. The flow swaps all flip-flops for scan
 flip-flops after synthesis and stitches the chains by location after
 placement. No chain mixes clocks, so no lockup latch is needed, and no chain
-ends on the first stage of a synchronizer. The chain lengths come from scan
-insertion and have not been measured yet.
+ends on the first stage of a synchronizer. In run route-8122012 the core
+chains hold 904 or 905 flip-flops each and the ring chain 444, 14,919 in
+all with the spare flip-flops (the project's scan shift simulation of the
+globally routed netlist).
 
 A project script simulates a shift through every chain, and a short
 four-state simulation checks that no control output is unknown after reset.
@@ -1699,3 +1701,18 @@ These weaknesses are known and not resolved.
    to 60 um by construction.
 #. The block holds about 74,000 cells against the 50,000 of the
    requirements (section 5.3).
+#. The four-state reset check (section 9.2) does not catch every lost
+   reset. With each of the 170 reset assignments of the RTL removed in turn,
+   44 copies still passed, since Icarus Verilog takes the else branch of an
+   ``if`` whose condition is unknown, so an unknown register can drive a
+   known output. Sign-off's gate-level simulation from random and all-ones
+   starts covers the same fault from the other side.
+#. The four-state check reads the kit's SRAM models through two edits made
+   at run time in its build folder: the edge path line that Icarus Verilog
+   rejects is dropped, and the model's OR of a write into the old word is
+   replaced by an overwrite, as the macro behaves.
+#. The scan chains are stitched by location, not ordered by clock tree
+   leaf. Shift paths between neighbours on far branches of the tree take
+   most of the hold buffers (section 7.2).
+#. The clock trunk from the north edge to the middle of the strip is the
+   tree builder's own buffered wire, not a trunk of hand-placed buffers.

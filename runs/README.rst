@@ -79,7 +79,7 @@ not reach.
      - \-
      - 23,307 (50%)
    * - cts2
-     - 369650c
+     - 6b2d0d0
      - global route
      - +3.5
      - 0.0
@@ -87,10 +87,30 @@ not reach.
      - 0
      - \-
      - \-
+   * - route-8122012
+     - 369650c
+     - detailed route and ECO
+     - -38.9 routed, before the ECO
+     - -1.0
+     - -8.2 at FF, before the ECO
+     - 0
+     - 2
+     - 24,972 (54%)
 
 The run ``cts2`` used the flow of commit 97e6ef9 (the clock tree and pin
-changes of section 2.5) on the RTL of commit 369650c; its slack and hold are
-at global route.
+changes of section 2.5) on the netlist that its folder held from
+place-e89693a, synthesized from the RTL of commit 6b2d0d0 (72,490 cells):
+synthesis was not run again there. Sign-off's rtl check on its globally
+routed database found 5,628 registers whose next state differs from the
+RTL of commit 369650c, and the canonical RTL of its synthesis log differs
+from that of the placed netlist. Its slack and hold are at global route.
+
+The run ``route-8122012`` is ``make route NUM_CORES=8`` in a checkout of
+commit 8122012 (RTL 369650c), from an empty build folder, followed by
+``make eco NUM_CORES=8`` with the ECO script of section 2.7. Its slack and
+hold in the table are at the slow and fast corners on the routed database
+extracted with OpenRCX, before the ECO; the DRC count is that of the
+router.
 
 The runs ``place-w12``, ``cts-w12`` and ``route-w12`` used the flow scripts
 as they stood before commit e89693a, which committed them with later
@@ -253,6 +273,120 @@ HB4xp67 in the database) are barred by the platform for other uses, and
 their pin access in detailed routing is untested. Ordering the scan chains
 by clock tree leaf would cut the shift hold repair further. One slew miss
 remains at global route, ``spare_87_sdfh/QN`` at 332 ps against 320 ps.
+
+2.6 Register names and the rtl check (rtl-894f102, rtl-8122012)
+-----------------------------------------------------------------
+
+Sign-off's rtl check on the globally placed database of the flow of commit
+894f102 (RTL 369650c) failed: 3,860 of 14,887 registers had a next state
+that differed from the RTL, and 632 macro inputs differed; equiv passed
+between the synthesized and the placed netlist. The registers are paired by
+name. Synthesis had merged the words of register arrays into wide words
+before mapping them to flip-flops (Yosys's memory_share and opt_mem_widen in
+the coarse step), so the parker's ``slot[0:14]`` of 33 bits came out as
+``slot[0]`` of 264 bits and ``slot[1]`` of 231 bits, and the register
+arrays of the read engine, free list, pass control, bank ports, stage
+control and summary likewise. Their bits were paired with the wrong RTL
+words, and the differences spread to what they feed.
+
+Commit 8122012 maps the arrays one register per word (``proc`` and
+``memory -nowiden``) before the first synthesis step. The flow of that
+commit gives 73,478 cells (21,655 um2 with the macros) and 14,800
+flip-flops, against 74,082 cells before. The rtl check on its globally
+placed database (``signoff run --only rtl`` with the database path changed
+in a copy of the configuration)::
+
+    PASS  rtl          7 of 7 items passed, 580 s
+            note: compared only with scan_en = 0, test_mode = 0
+            note: not a full proof: 2 of 47031 compare points rest on
+            20000 random cycles (u_sort_path.u_pass_ctrl.write_a_owner[0],
+            u_sort_path.u_pass_ctrl.writer_pass)
+
+2.7 Clock tree, routing and ECO (route-8122012)
+-----------------------------------------------
+
+The flow of commit 8122012 ran from synthesis to detailed routing with 8
+threads. This table gives the figures of each stage; arrivals are the
+project's arrival report (``flow/scripts/cts_arrivals.tcl``), relative to
+the mean arrival at the registers of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock tree, after repair
+     - Global route, after repair
+     - Routed and extracted
+   * - Worst setup slack, SS (ps)
+     - -1.1 (before repair -75.7)
+     - +0.08 (before repair -21.1)
+     - -38.9, TNS -1.0 ns
+   * - Worst hold slack (ps)
+     - +5.6 (before repair -103.4)
+     - +5.8
+     - -8.2 at FF, 363 endpoints under the 6 ps margin
+   * - Hold buffers inserted
+     - 7,388
+     - 730
+     - \-
+   * - Mean register arrival, SS and FF (ps)
+     - 469.7 and 305.0
+     - \-
+     - 441.4 and 289.4
+   * - Register spread, SS (ps)
+     - -49.4 to +69.3
+     - \-
+     - -53.9 to +69.2
+   * - Port registers against the mean, SS (ps)
+     - -36.9 to +42.7
+     - \-
+     - -37.3 to +44.7
+   * - Port registers against the mean, FF (ps)
+     - -27.9 to +23.9
+     - \-
+     - -28.6 to +25.2
+   * - Slew misses (320 ps limit)
+     - \-
+     - 12, worst 321.9 ps
+     - 38 on one net, worst 369.1 ps
+   * - Overflow, wire length
+     - \-
+     - 0, 753,228 um
+     - 611,624 um
+
+The north port registers (``upd_*``, ``sts_*``) lie +9.0 to +21.8 ps from
+the mean at SS once routed, the south ones (``axi_*``) -37.3 to +44.7 ps:
+within the 55 ps that sign-off allows and outside the plan's 30 ps at the
+south end. 8,118 hold buffers stand in the database at global route; 6,288
+of them drive only scan inputs, 1,230 only functional pins and 600 both
+(a count over the database's ``hold*`` instances and the pins behind them).
+
+Detailed routing took 64 iterations, 2 h 37 min and 32.4 GB: 28,761
+violations after the first, 4,226, 2,998, 93, 14, 9, 9, then 2 from the 8th on, both
+M4 spacing at SRAM pins::
+
+    violation type: Metal Spacing
+        srcs: inst:u_rdstage_lo.u_macro net:rdhi_rdata\[0\]
+        bbox = (33.2140, 58.7040) - (33.2500, 58.7520) on Layer M4
+    violation type: Metal Spacing
+        srcs: net:u_block_path.u_merge.wr_rdata\[256\] inst:u_wrstage_lo.u_macro
+        bbox = (74.0480, 58.7040) - (74.0840, 58.7520) on Layer M4
+
+Extracted, the routed block missed setup by 38.9 ps at the block merger's
+``w_slots`` registers, the same one-cycle decision as in section 2.2. The
+kit has no antenna diode with the class that repair_antennas needs
+(GRT-0246), and check_antennas found no violation at global route.
+
+The ECO stage (``make eco``, ``flow/scripts/eco.tcl``) reads the router's
+database, extracts it, reads the SDC again and repairs slew, setup and
+hold at both corners, legalizes the new and resized cells with all others
+locked, removes the wires of the nets whose pins changed or moved and of
+the two nets in the router's violations, and routes them again. A first
+attempt stopped at the net names of the router's report, whose escaped
+brackets the database keeps; a trial of the script on the globally routed
+database without the lock had moved 7,031 instances for 582 new buffers.
+In route-8122012 the ECO resized 25 cells, added 1 slew buffer and 342 hold
+buffers, and removed the wires of 420 nets.
 
 2.6 Not run
 -----------
