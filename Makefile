@@ -91,14 +91,14 @@ cts: place
 route: cts
 	$(call run_stage,route,cts,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,do-route)
 
-# The ECO reads the router's own database (5_3_fillcell.odb) and its result
-# stands in for 5_route.odb, which the final stage reads.
+# The ECO reads the router's own database (5_3_fillcell.odb) and writes
+# 5_4_eco.odb. Its detailed route does not converge yet (runs/README.rst,
+# section 2.7), so the final stage reads the router's database.
 eco: route
 	$(call run_stage,eco,route,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run)
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
-final: eco
-	$(call run_stage,final,eco,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-finish do-gds)
+final: route
+	$(call run_stage,final,route,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-finish do-gds)
 
 # ---------------------------------------------------------------- checks
 .PHONY: ci-flow ci-check check-floorplan signoff-early

@@ -236,27 +236,49 @@ foreach name {VDD VSS} {
 
 # ---------------------------------------------------------------- wires
 # Signal wiring stays on M1 to M7; M8 and M9 carry only the supplies
+# (CHECK_SUPPLY_LAYERS replaces the list, for the check's own test)
+set supply_layers [expr { [info exists ::env(CHECK_SUPPLY_LAYERS)] ? $::env(CHECK_SUPPLY_LAYERS) : {M8 M9} }]
+proc wire_layers {wire} {
+  set layers {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $odb::dbWireDecoder_END_DECODE } {
+      break
+    } elseif { $op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                           $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE] } {
+      lappend layers [[$decoder getLayer] getName]
+    } elseif { $op == $odb::dbWireDecoder_TECH_VIA } {
+      lappend layers [[[$decoder getTechVia] getTopLayer] getName]
+    } elseif { $op == $odb::dbWireDecoder_VIA } {
+      lappend layers [[[$decoder getVia] getTopLayer] getName]
+    }
+  }
+  return [lsort -unique $layers]
+}
+set routed_nets 0
 foreach net [$block getNets] {
   set supply [expr { [$net getSigType] in {POWER GROUND} }]
   set wire [$net getWire]
   if { !$supply && $wire != "NULL" } {
-    foreach shape [$wire getShapes] {
-      if { ![$shape isVia] } {
-        set layer [[$shape getTechLayer] getName]
-        expect {$layer ni {M8 M9}} "signal net [$net getName] routed on $layer"
-      }
+    incr routed_nets
+    foreach layer [wire_layers $wire] {
+      expect {$layer ni $supply_layers} "signal net [$net getName] routed on $layer"
     }
   }
   if { !$supply } {
     foreach swire [$net getSWires] {
       foreach shape [$swire getWires] {
-        if { ![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9} } {
+        if { ![$shape isVia] && [[$shape getTechLayer] getName] in $supply_layers } {
           lappend failures "signal net [$net getName] has special wiring on M8 or M9"
         }
       }
     }
   }
 }
+
+puts "Routed signal nets: $routed_nets, layers other than $supply_layers"
 
 # ---------------------------------------------------------------- scan
 # 17 chains from scan_in[i] to scan_out[i], every scan flop in one of them,
