@@ -943,6 +943,18 @@ them.
      - not placed
      - 1 of 73,199 cells
 
+5.4 RTL freeze
+--------------
+
+The RTL is frozen at commit 369650c. Synthesized with the flow of commit
+8122012 (run route-8122012), it gives 73,478 cells and 14,800 flip-flops at
+``MERGE_WAYS`` 12. The core is 107.298 x 429.300 um and the die 107.298 x
+431.460 um, 46,295 um^2, with cells and macros filling 49.9% of the core at
+the floorplan. A later RTL change needs a reason from a report, a review or
+a failing test, and the port traces of the twelve runs are compared with
+those of the frozen RTL (section 11.3). Continuous integration runs
+sign-off's coverage and mutation checks with the other function checks.
+
 6 Floorplan
 ===========
 
@@ -982,7 +994,9 @@ synthesized area, and widens the core if the facing macros would leave less
 than their channel (section 6.3). The first synthesis at 16 ways took 22,900
 um^2 with the macros, before scan, against the 20,193 um^2 of this table. At
 12 ways the synthesis gives 21,725 um^2, and the core comes out 107.46 by
-429.84 um (run place-369650c).
+429.84 um (run place-369650c); with the register arrays mapped one word to
+a register it gives 21,655 um^2 and a core of 107.298 by 429.300 um (run
+route-8122012).
 
 6.2 Bands
 ---------

@@ -385,8 +385,24 @@ the two nets in the router's violations, and routes them again. A first
 attempt stopped at the net names of the router's report, whose escaped
 brackets the database keeps; a trial of the script on the globally routed
 database without the lock had moved 7,031 instances for 582 new buffers.
-In route-8122012 the ECO resized 25 cells, added 1 slew buffer and 342 hold
-buffers, and removed the wires of 420 nets.
+In route-8122012 the second attempt resized 25 cells, added 1 slew buffer
+and 342 hold buffers (setup +0.14 ps and hold met by the repair's own
+estimate), moved 366 instances and removed the wires of 420 nets. Its
+detailed route then did track assignment for all nets again and reported
+1,130,919 violations at 30% of the first iteration, with 35 GB in use; it
+was stopped there. The cause is not found: the shape counts that the router
+read equal those of the first detailed route, as if no net were routed.
+The final stage therefore ran on the router's database without the ECO
+(``do-finish do-gds`` of the flow called directly, since the make target
+then depended on the ECO), and the whole sign-off run judges that
+database. The repair and the reroute of the two violating nets remain to
+be done.
+
+The final database has 83,736 cells besides fillers, taps and end caps,
+614 of them SLVT (0.7%), and the project's floorplan check passes on it:
+no signal wire on M8 or M9 among 84,201 routed nets, 17 scan chains of 904
+or 905 flip-flops and one of 444. The layout picture is
+runs/route_8122012.png.
 
 2.6 Not run
 -----------
