@@ -404,8 +404,73 @@ no signal wire on M8 or M9 among 84,201 routed nets, 17 scan chains of 904
 or 905 flip-flops and one of 444. The layout picture is
 runs/route_8122012.png.
 
-2.6 Not run
+2.8 Whole sign-off run (route-8122012)
+--------------------------------------
+
+``signoff run signoff/rapla_asm.toml --record -j 8`` (signoff 1.6d) on the
+final database, netlist and GDS of route-8122012, both modes ``func`` and
+``shift``, about 43 minutes. runs/signoff.csv is its record. The verdict::
+
+    SIGNOFF FAIL rapla_asm (not signed off): 22 passed; failed: drc, clocks;
+    open: routing, slack, electrical, goals; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+A first start of the same run was stopped after four minutes: the pending
+list still held rows for checks that now pass (structure, crossings,
+equiv, placement, grid, antenna), which sign-off fails. The list was cut to
+the known misses before the run above; drc and clocks failed there outside
+it and have rows now. The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause, as far as read
+   * - slack
+     - setup -38.9 ps at SS (99 endpoints, -0.97 ns in all); hold -8.2 ps
+       at FF, -4.0 ps at TT; shift hold -73.5 ps at SS
+     - routing cost 39 ps on the block merger's decision into ``w_slots``;
+       scan-input hold after extraction; in shift, ``rst_n`` into
+       ``u_core_reset.sync_stage1`` with its budget from 0 ns against a
+       clock 290 to 440 ps late, where the flow repairs func only
+   * - electrical
+     - 38 pins over 320 ps slew, worst 369.1 ps; 13 ``scan_out`` ports
+       without a buffer
+     - one net's loads after routing; the flow buffers ports before global
+       placement and the chains are stitched to the ports after it
+   * - routing
+     - 2 M4 spacing violations
+     - router, at the pins of ``u_rdstage_lo`` and ``u_wrstage_lo``
+   * - drc
+     - 181 M6.W.2 and 48 V7.M7.EN.1 in 97 of 484 windows
+     - not traced yet; x 43.5 to 54.3 um
+   * - clocks
+     - clock pin slew 150.6 ps at TT against 60, 9 pins
+     - not read yet; worst at ``u_ring_station.ring_out_valid``
+   * - goals
+     - 2013.4 cycles per 1,000 updates against 2000
+     - chain read round trip (specification, section 4.5)
+
+Passed in the same run: lock, design, bench (16 items), coverage (99.1%
+of lines, 99.0% of branches), mutants (one survivor, listed in the
+specification), gatesim (24 items on the synthesized and the final
+netlist), size, equiv, rtl, structure, crossings, placement, macros, grid,
+lvs (metal traced to the cells' pins, no device extracted: the kit has no
+LVS deck), parasitics, corners, power (83.1 mW at TT, 62.4 mW of it the
+macros' stated power), ir (1.08% on VSS, 1.01% on VDD, against 3%), sdc,
+constrained and exceptions. Clock figures: mean register arrival 441.4 ps
+at SS and 289.4 ps at FF, port registers within 49.3 ps of the mean at SS
+(55.5 allowed), register skew 123.1 ps. The worst setup and hold paths are
+in runs/route_8122012_paths.txt.
+
+The project's own checks on the same database: the floorplan check passes
+(SLVT 614 of 83,736 cells, 0.7%); the scan shift passes on the final
+netlist (17 chains, 14,919 flip-flops, 234.6 s) and its self-test catches
+its three faults.
+
+2.9 Not run
 -----------
 
-No run has reached detailed routing, so no DRC count, antenna, IR drop,
-power or whole sign-off figure exists yet.
+The ECO stage has not produced a database (section 2.7), so no run has yet
+repaired the routed block. The clock slew and DRC misses are not traced.
