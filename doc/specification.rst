@@ -1162,9 +1162,12 @@ slow and fast corners, and that the slew at every clock pin stays within the
 The SRAM clock pins are joined to the tree after the register tree is built.
 They may be clocked early by design, which gives the SRAM inputs their hold
 margin without hold buffers (section 11.1). The ``ring_clk`` tree is small
-and local to the ring station in the north band. The skew, insertion delay
-and slew have not been measured, because no clock tree run has been
-recorded yet.
+and local to the ring station in the north band. In run route-8122012, routed,
+sign-off measured a mean register arrival of 441.4 ps at SS and 289.4 ps
+at FF, port registers within 49.3 ps of the mean at SS and a register skew
+of 123.1 ps; the plan's 30 ps is missed at the south port registers
+(+44.7 ps at SS by the project's arrival report), and nine clock pins
+of the ring clock tree exceed the 60 ps slew limit (150.6 ps at TT).
 
 7.3 Clock gating
 ----------------
