@@ -1167,7 +1167,8 @@ sign-off measured a mean register arrival of 441.4 ps at SS and 289.4 ps
 at FF, port registers within 49.3 ps of the mean at SS and a register skew
 of 123.1 ps; the plan's 30 ps is missed at the south port registers
 (+44.7 ps at SS by the project's arrival report), and nine clock pins
-of the ring clock tree exceed the 60 ps slew limit (150.6 ps at TT).
+exceed the 60 ps slew limit, the worst a ring clock register's (150.6 ps
+at TT).
 
 7.3 Clock gating
 ----------------
