@@ -18,10 +18,11 @@ signoff: final
 	exit $$status
 
 # Floorplan, pin, macro, SLVT and scan targets on the final database, the
-# scan shift of the final netlist, and the four-state reset check
+# scan shift of the final netlist (fillers, taps and decaps taken out), and the four-state reset check
 signoff-own:
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB) || status=1; \
-	$(MAKE) --no-print-directory scan-shift-selftest || status=1; \
+	{ $(MAKE) --no-print-directory scan-netlist SCAN_ODB=$(FINAL_ODB) && \
+	  $(MAKE) --no-print-directory scan-shift-selftest NETLIST=build/scan/6_final.v; } || status=1; \
 	$(MAKE) --no-print-directory fourstate-selftest || status=1; \
 	exit $$status
