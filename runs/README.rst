@@ -447,7 +447,8 @@ it and have rows now. The misses:
      - not traced yet; x 43.5 to 54.3 um
    * - clocks
      - clock pin slew 150.6 ps at TT against 60, 9 pins
-     - not read yet; worst at ``u_ring_station.ring_out_valid``
+     - worst at ``u_ring_station.ring_out_valid``, whose leaf buffer
+       stands 118 um south of its registers at the north edge
    * - goals
      - 2013.4 cycles per 1,000 updates against 2000
      - chain read round trip (specification, section 4.5)
