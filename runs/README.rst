@@ -474,4 +474,5 @@ its three faults.
 -----------
 
 The ECO stage has not produced a database (section 2.7), so no run has yet
-repaired the routed block. The clock slew and DRC misses are not traced.
+repaired the routed block. The DRC misses are not traced, and of the nine
+clock slew misses only the worst is.
