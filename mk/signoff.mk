@@ -7,7 +7,6 @@
 # It takes hours and runs outside CI.
 
 SIGNOFF_CORES ?= 8
-FINAL_ODB     := build/flow/results/asap7/rapla_asm/base/6_final.odb
 
 .PHONY: signoff signoff-own
 
@@ -18,11 +17,13 @@ signoff: final
 	exit $$status
 
 # Floorplan, pin, macro, SLVT and scan targets on the final database, the
-# scan shift of the final netlist (fillers, taps and decaps taken out), and the four-state reset check
+# scan shift of the final netlist (fillers, taps and decaps taken out by
+# scan-netlist, whose database is the final one by default), and the
+# four-state reset check
 signoff-own:
 	@status=0; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB) || status=1; \
-	{ $(MAKE) --no-print-directory scan-netlist SCAN_ODB=$(FINAL_ODB) && \
-	  $(MAKE) --no-print-directory scan-shift-selftest NETLIST=build/scan/6_final.v; } || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	{ $(MAKE) --no-print-directory scan-netlist && \
+	  $(MAKE) --no-print-directory scan-shift-selftest NETLIST=$(SCAN_BUILD)/6_final.v; } || status=1; \
 	$(MAKE) --no-print-directory fourstate-selftest || status=1; \
 	exit $$status

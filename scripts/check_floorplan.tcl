@@ -271,7 +271,7 @@ foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach shape [$swire getWires] {
         if { ![$shape isVia] && [[$shape getTechLayer] getName] in $supply_layers } {
-          lappend failures "signal net [$net getName] has special wiring on M8 or M9"
+          lappend failures "signal net [$net getName] has special wiring on [[$shape getTechLayer] getName]"
         }
       }
     }
