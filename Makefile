@@ -57,7 +57,7 @@ TOOL_VERSIONS  := $(shell { yosys -V; $(OPENROAD) -version; } 2>/dev/null | tr -
 stage_hash = $(shell { echo "$(TOOL_VERSIONS) $(ORFS) $(MAKEOVERRIDES)"; \
                cat $(STAMPS)/$(2) 2>/dev/null; sha256sum $(3); } | sha256sum | cut -c1-32)
 
-# run_stage STAGE,PREVIOUS,INPUTS,OUTPUT,ORFS_TARGETS
+# run_stage STAGE,PREVIOUS,INPUTS,OUTPUT,ORFS_TARGETS[,COMMAND_BEFORE]
 define run_stage
 	@mkdir -p $(STAMPS)
 	@hash=$(call stage_hash,$(1),$(2),$(3)); \
@@ -65,7 +65,7 @@ define run_stage
 	  echo "$(1): inputs unchanged, kept $(4)"; \
 	else \
 	  rm -f $(STAMPS)/$(1) && \
-	  $(ORFS) $(5) && \
+	  $(if $(6),$(6) && )$(ORFS) $(5) && \
 	  echo "$$hash" > $(STAMPS)/$(1); \
 	fi
 endef
@@ -91,14 +91,16 @@ cts: place
 route: cts
 	$(call run_stage,route,cts,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,do-route)
 
-# The ECO reads the router's own database (5_3_fillcell.odb) and writes
-# 5_4_eco.odb. Its detailed route does not converge yet (runs/README.rst,
-# section 2.7), so the final stage reads the router's database.
+# The ECO reads the router's own database (5_3_fillcell.odb), repairs it
+# and routes what changed, and writes 5_4_eco.odb.
 eco: route
 	$(call run_stage,eco,route,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run)
 
-final: route
-	$(call run_stage,final,route,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-finish do-gds)
+# The platform has no metal fill, so ORFS's fill step would only copy
+# 5_route.odb to 6_1_fill.odb; the ECO's database takes that place, and the
+# final report writes 6_final.* from it.
+final: eco
+	$(call run_stage,final,eco,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb)
 
 # ---------------------------------------------------------------- checks
 .PHONY: ci-flow ci-check check-floorplan signoff-early

@@ -81,9 +81,17 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # rst_n and ring_rst_n are asynchronous pins sampled by each domain's reset
 # synchronizer: the pin to first stage wire is bounded to one core period,
-# and it has no hold check because the pin has no clock.
+# and it has no hold check because the pin has no clock. In shift the
+# synchronizers are bypassed and both pins are data of their domain with no
+# hold time outside (scan shift constraints), so the flow, which repairs with
+# these constraints alone, gets that hold check here.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+if { [info exists ::env(FLOW_SCAN_FREE)] } {
+  set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+  set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]
+} else {
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}
 
 # ---------------------------------------------------------------- derates
 # Five percent on-chip variation on every cell and net

@@ -74,8 +74,13 @@ export SPARE_TIE_CELL        = $(TIELO_CELL_AND_PORT)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/scripts/cts_pre.tcl
 export POST_CTS_TCL           = flow/scripts/cts_post.tcl
-export HOLD_SLACK_MARGIN      = 6
-export SETUP_SLACK_MARGIN     = 0
+# Margins over the routed and extracted result of route-8122012, which lost
+# 39 ps of setup and 14 ps of hold from global route to sign-off, and where
+# one net that met the slew limit at global route missed it by 15% routed.
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 20
+export SLEW_MARGIN            = 15
+export CAP_MARGIN             = 15
 
 # ---------------------------------------------------------------- reports
 export PRE_FINAL_REPORT_TCL   = flow/scripts/final_report_pre.tcl

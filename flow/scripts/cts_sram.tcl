@@ -31,11 +31,6 @@ proc rapla::buffer_root {net} {
   return $net
 }
 
-proc rapla::center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
 # ---------------------------------------------------------------- candidates
 # Every input pin of the ungated tree above the register leaves (buffer
 # inputs and clock gate clocks) by its root net, with its place and its

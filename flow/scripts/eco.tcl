@@ -4,7 +4,7 @@
 # Run through ORFS's run target (make eco) on the router's database. The
 # block is extracted, repaired at both corners with the SDC read again,
 # legalized, and only the nets whose pins changed or moved lose their
-# wires before the incremental global and detailed route.
+# wires and keep their guides for the incremental global and detailed route.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -158,6 +158,19 @@ puts [format "ECO: %d instances new, resized or moved, %d nets changed, %d wires
   [llength $moved] [dict size $changed] $destroyed]
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The global router saves a guide for every net, and the detailed router
+# routes every net that has one, over the wires that it keeps: the first
+# version of this stage, with all guides, laid a second route on every net
+# and reported 1.1 million violations. Only the changed nets keep theirs.
+set cleared 0
+foreach net [$block getNets] {
+  if { ![dict exists $changed [$net getName]] && [llength [$net getGuides]] > 0 } {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "ECO: guides cleared on $cleared nets that keep their wires"
 
 # ---------------------------------------------------------------- detailed route
 # With no cell added, resized or moved, every wire stands and the router is

@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Via arrays above M6 at the pitches the DRC deck asks for (V6 and V7
 # spacing 45 nm, V8 arrays 114 nm); the default arrays are too dense.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------- macro grid

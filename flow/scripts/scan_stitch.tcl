@@ -200,6 +200,35 @@ proc drive_port {name net} {
     $bterm connect $net
   }
   odb::dbNet_destroy $old
+  buffer_port $name
+}
+
+# The flow buffers the ports before the chains exist, and a tied output gets
+# no buffer then: a scan output that the last flop drives straight gets one
+# here, at the pin, so that no port meets logic without a buffer between.
+proc buffer_port {name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  set drivers [signal_iterms $net out]
+  if { [llength $drivers] == 1 && [is_buffer [[lindex $drivers 0] getInst]]
+       && [llength [signal_iterms $net in]] == 0 } {
+    return
+  }
+  set base [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${base}_port_buffer"]
+  set port_net [odb::dbNet_create $block "${base}_port"]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+  set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - $height) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 proc stitch {chain flops} {
@@ -233,5 +262,6 @@ for { set chain 0 } { $chain < $rapla::core_chains } { incr chain } {
 }
 stitch $rapla::ring_chain [chain_order $ring_flops]
 lappend lengths [llength $ring_flops]
+global_connect
 
 puts "Scan chains: [llength $lengths] stitched, lengths $lengths; $enables enables on scan_en through $level buffer levels"

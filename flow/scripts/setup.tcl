@@ -56,6 +56,12 @@ proc rapla::size {inst} {
     [expr { [$master getHeight] / double($dbu) }]]
 }
 
+# Centre of a pin's shapes, in DB units
+proc rapla::center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
 # The register clock pin's root port, through buffers, inverters and
 # clock gates; empty for a pin that no port drives
 proc rapla::clock_root {iterm} {
