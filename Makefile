@@ -92,9 +92,11 @@ route: cts
 	$(call run_stage,route,cts,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,do-route)
 
 # The ECO reads the router's own database (5_3_fillcell.odb), repairs it
-# and routes what changed, and writes 5_4_eco.odb.
+# by threshold swaps in rounds 0 to ECO_ROUNDS, and writes 5_4_eco.odb.
+ECO_ROUNDS     := 2
+ECO_RUN         = RUN_SCRIPT=flow/scripts/eco.tcl
 eco: route
-	$(call run_stage,eco,route,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run)
+	$(call run_stage,eco,route,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(ECO_RUN) ECO_ROUND=$(ECO_ROUNDS) RUN_LOG_NAME_STEM=5_4_eco_$(ECO_ROUNDS) run,for round in $$(seq 0 $$(($(ECO_ROUNDS) - 1))); do $(ORFS) $(ECO_RUN) ECO_ROUND=$$round RUN_LOG_NAME_STEM=5_4_eco_$$round run || exit 1; done)
 
 # The platform has no metal fill, so ORFS's fill step would only copy
 # 5_route.odb to 6_1_fill.odb; the ECO's database takes that place, and the

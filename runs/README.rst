@@ -470,9 +470,90 @@ The project's own checks on the same database: the floorplan check passes
 netlist (17 chains, 14,919 flip-flops, 234.6 s) and its self-test catches
 its three faults.
 
-2.9 Not run
------------
+2.9 Causes of the sign-off misses, and ECO trials (eco-t1, eco-swap)
+--------------------------------------------------------------------
 
-The ECO stage has not produced a database (section 2.7), so no run has yet
-repaired the routed block. The DRC misses are not traced, and of the nine
-clock slew misses only the worst is.
+These were read on the databases of route-8122012 before the next run.
+
+DRC. The power grid's wires were listed around the first marker of each
+rule (an odb query of the final database). At every crossing of an M5
+strap (0.12 um wide) with an M8 strap (1.6 um) the M5 to M8 connection
+stacks a V5 array of 20 rows, an M6 landing of 0.054 x 1.536 um, a V6
+array of 20 rows, and a V7 array of 21 rows whose own M7 shape has no
+enclosure::
+
+    VSS M6  48.873 348.252 48.927 349.788
+    VSS VIA via6_7_120_1600_20_1_78_78 rows 20 ... encl bot 11 0 top 0 11
+    VSS VIA via7_8_120_1600_21_1_78_78 rows 21 ... encl bot 0 0 top 11 4
+
+The M6 landing is 1.536 um tall, where M6.W.2 allows 640 nm, and the 21st
+V7 row stands outside the M7 landing of the 20-row V6 array, which breaks
+V7.M7.EN.1. ``-max_rows 6`` on that connection gives equal arrays of 6
+rows and a landing of 0.054 x 0.444 um, with the 11 nm M7 enclosure on
+both ends (pdngen run alone on the floorplan database of route-8122012).
+The stacks then carry 6 cuts a level instead of 20.
+
+Clock slew. The clock buffers whose loads lie more than 40 um away were
+listed on the tree's database. ``clkbuf_leaf_13_ring_clk_regs`` at
+(80.6, 310.5) um drives three ring clock registers at y 192.9, 311.0 and
+428.4 um, so moving it does not help: the sinks are grouped and each group
+gets its own buffer (cts_post.tcl). Five other leaves had sinks 62 to 76 um
+away. The other eight slew misses were not read one by one.
+
+Electrical. The slew miss is ``net7480``, 85 AOI21 inputs on one BUFx10
+(``place7481``) that the resizer built at placement; at global route it
+met the limit, routed it did not. The flow now repairs with 15% slew and
+capacitance margins.
+
+Shift hold. The flow's SDC dropped hold from ``rst_n``, which in func is
+an asynchronous pin; in shift it is data with a 0 ps minimum budget. Under
+``FLOW_SCAN_FREE`` the flow SDC now gives both reset pins that budget.
+
+ECO trial eco-t1: the detailed route of an ECO. ``global_route
+-end_incremental`` saves a guide for each of the 84,201 nets, and the
+router then routes every net that has one, over the wires it keeps. That is
+why the ECO of section 2.7 did track assignment for all nets and counted
+1.1 million violations. With the wires of 41 nets removed and the guides
+cleared on all others, track assignment handled 191 vertical and 140
+horizontal wires, but pin access took 7 min, the first pass 31 min at
+30 GB with 1,151 violations after it, and the second pass had reached 30%
+after 7 min with 1,142 when it was stopped. Such a route does not fit beside
+the flow in this machine's memory, nor in a session.
+
+ECO trial eco-swap: threshold swaps. repair_timing restricted to threshold
+swaps (``-sequence vt_swap``) on the extracted final database stopped with
+a segmentation fault, and so did a script that swapped masters with the
+SPEF loaded. eco.tcl therefore works in rounds, each a session of its own
+that applies the swaps listed by the round before and only then reads the
+SPEF extracted in round 0 (the swaps leave every wire as it is). On the
+router's database of route-8122012:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Swaps listed
+     - SLVT cells
+   * - 0 (extracted, no swap)
+     - -38.9 (231 endpoints under 10 ps)
+     - -8.2 (15 endpoints)
+     - 673 to SLVT, none to LVT
+     - 614 of 83,736
+   * - 1
+     - +12.9
+     - -8.2
+     - none
+     - 1,287
+
+Round 0 reads the same worst slacks as sign-off did (-38.9 ps and
+-8.2 ps). The hold misses are on paths without SLVT cells, so a swap to LVT
+cannot slow them; the platform's RVT cells are not in the flow's libraries.
+
+2.10 Not run
+------------
+
+The remaining clock slew misses of route-8122012 were not read one by one.
+Hold buffers on the routed block need a detailed route, which section 2.9
+shows does not fit.

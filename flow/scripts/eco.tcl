@@ -1,13 +1,38 @@
 # ----------------------------------------------------------------------------
-# eco.tcl: timing and slew repair on the routed block
+# eco.tcl: setup and hold repair on the routed block by threshold swaps
 # ----------------------------------------------------------------------------
-# Run through ORFS's run target (make eco) on the router's database. The
-# block is extracted, repaired at both corners with the SDC read again,
-# legalized, and only the nets whose pins changed or moved lose their
-# wires and keep their guides for the incremental global and detailed route.
+# Run through ORFS's run target (make eco) once for each round, ECO_ROUND
+# 0 to the Makefile's ECO_ROUNDS. The routed wires stay as they are: a cell
+# only changes between its LVT and SLVT twins, which have the same
+# footprint and pins, so no net is routed again.
+#
+# Why swaps: an incremental detailed route of 41 nets on the routed block
+# of route-8122012 (guides kept on those nets alone) took 7 minutes of pin
+# access and over 40 minutes of its first two passes at 30 GB, which does not
+# fit beside the flow. And OpenROAD stops with a segmentation fault when a
+# cell's master is swapped while the extracted parasitics are annotated
+# (repair_timing's own threshold swap did so too), so each round swaps
+# before it reads the parasitics:
+#
+#   round 0  extract the routed block (the swaps leave the wires alone, so
+#            this SPEF serves every round), time it, list the swaps
+#   round N  apply the list of round N-1, read the SPEF, time, list again
+#
+# The list of a round: every LVT cell on a path whose setup slack lies
+# under setup_target goes to SLVT if its output keeps at least hold_guard
+# of hold slack; every SLVT cell on a path whose hold slack lies under
+# hold_target goes back to LVT if its output keeps at least setup_guard of
+# setup slack. Flip-flops, clock gates and clock buffers keep their cells,
+# and the SLVT share stays under slvt_share (the floorplan check allows
+# 25%).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+set round $::env(ECO_ROUND)
+if { $round == 0 } {
+  load_design 5_3_fillcell.odb 5_1_grt.sdc
+} else {
+  load_design 5_4_eco.odb 5_1_grt.sdc
+}
 source flow/scripts/setup.tcl
 source flow/scripts/cts_arrivals.tcl
 
@@ -15,18 +40,18 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set db [ord::get_db]
 
-# ---------------------------------------------------------------- extraction
-# ASAP7 has one set of extraction rules; each corner reads the SPEF itself,
-# since one read_spef leaves the fast corner's hold a few ps off.
-proc rapla::extract {stem} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$stem.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# Targets and guards in ps
+set setup_target 10
+set hold_target   3
+set setup_guard  30
+set hold_guard   20
+set slvt_share   0.20
+set spef         $::env(RESULTS_DIR)/5_4_eco.spef
+
+proc rapla::swap_list {round} {
+  return $::env(RESULTS_DIR)/5_4_eco_swaps_$round.txt
 }
 
 proc rapla::report_eco {title} {
@@ -35,161 +60,125 @@ proc rapla::report_eco {title} {
   report_worst_slack -min -digits 1
   report_tns -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators
-  rapla::report_arrivals $title
-  rapla::report_hold_ends $::env(HOLD_SLACK_MARGIN)
+  rapla::report_hold_ends 0
 }
 
-rapla::extract 5_4_eco_before
-rapla::report_eco "routed, before repair"
-report_checks -path_delay max -group_path_count 5 -format end -digits 1
-report_checks -path_delay min -group_path_count 5 -format end -digits 1
-
-# ---------------------------------------------------------------- snapshot
-# Master, place and orientation of every instance, and the pins of every net
-proc rapla::inst_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-proc rapla::net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-
-remove_fillers
-set before_inst [dict create]
-foreach inst [$block getInsts] {
-  dict set before_inst [$inst getName] [rapla::inst_state $inst]
-}
-set before_net [dict create]
-foreach net [$block getNets] {
-  dict set before_net [$net getName] [rapla::net_pins $net]
-}
-
-# ---------------------------------------------------------------- repair
-global_route -start_incremental
-repair_design_helper
-
-# The HB delay cells serve hold repair only, as at the clock tree
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
-unset_dont_use $delay_cells
-repair_timing_helper
-set_dont_use $delay_cells
-
-# Only new and resized cells move: the others are locked while the new ones
-# are legalized, so that their wires stay. A trial on the globally routed
-# database without the lock moved 7,031 instances for 582 new buffers.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before_inst $name] &&
-       [lindex [dict get $before_inst $name] 0] == [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ---------------------------------------------------------------- changed nets
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before_inst $name] ||
-       [dict get $before_inst $name] != [rapla::inst_state $inst] } {
-    lappend moved $inst
-  }
-}
-set changed [dict create]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { ![dict exists $before_net $name] ||
-       [dict get $before_net $name] != [rapla::net_pins $net] } {
-    dict set changed $name $net
-  }
-}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set changed [$net getName] $net
+# ---------------------------------------------------------------- swaps
+set swapped 0
+if { $round > 0 } {
+  set stream [open [rapla::swap_list [expr { $round - 1 }]]]
+  foreach line [split [read $stream] "\n"] {
+    if { $line == "" } {
+      continue
     }
-  }
-}
-# Nets that the router left with a violation are routed again too
-set drc_nets 0
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-if { [file exists $drc_report] } {
-  set stream [open $drc_report]
-  foreach name [regexp -all -inline {net:\S+} [read $stream]] {
-    # The report escapes brackets as the database may store them
-    set name [string range $name 4 end]
-    set net [$block findNet $name]
-    if { $net == "NULL" } {
-      set name [string map {\\ ""} $name]
-      set net [$block findNet $name]
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if { $inst == "NULL" || $master == "NULL" } {
+      error "ECO: cannot swap '$name' to '$master_name'"
     }
-    if { $net == "NULL" } {
-      error "ECO: net $name of $drc_report not found"
-    }
-    if { ![dict exists $changed $name] } {
-      dict set changed $name $net
-      incr drc_nets
-    }
+    $inst swapMaster $master
+    incr swapped
   }
   close $stream
+  puts "ECO: round $round applied $swapped swaps of round [expr { $round - 1 }]"
 }
-puts "ECO: $drc_nets more nets from the router's violations in $drc_report"
 
-set destroyed 0
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
+# ---------------------------------------------------------------- parasitics
+# ASAP7 has one set of extraction rules; each corner reads the SPEF itself,
+# since one read_spef leaves the fast corner's hold a few ps off.
+if { $round == 0 } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+rapla::report_eco "round $round, $swapped swaps applied"
+
+# ---------------------------------------------------------------- next list
+proc rapla::swappable {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr { ![string match *DFF* $master] && ![string match SDF* $master] &&
+                 ![string match ICG* $master] && ![string match clkbuf* [$inst getName]] &&
+                 ![string match TAP* $master] && ![string match FILL* $master] &&
+                 ![string match DECAP* $master] }]
+}
+
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] != "CORE" } {
+    continue
+  }
+  incr cells
+  if { [string match *_ASAP7_75t_SL [$master getName]] } {
+    incr slvt
   }
 }
-puts [format "ECO: %d instances new, resized or moved, %d nets changed, %d wires removed" \
-  [llength $moved] [dict size $changed] $destroyed]
+set room [expr { int($slvt_share * $cells) - $slvt }]
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# The global router saves a guide for every net, and the detailed router
-# routes every net that has one, over the wires that it keeps: the first
-# version of this stage, with all guides, laid a second route on every net
-# and reported 1.1 million violations. Only the changed nets keep theirs.
-set cleared 0
-foreach net [$block getNets] {
-  if { ![dict exists $changed [$net getName]] && [llength [$net getGuides]] > 0 } {
-    $net clearGuides
-    incr cleared
+# Output pins on the paths that miss a target, with the instance behind each
+proc rapla::path_outputs {ends} {
+  set outputs [dict create]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] != "output" } {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      if { $cell == "" } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      dict set outputs [$inst getName] [list $inst $pin]
+    }
   }
-}
-puts "ECO: guides cleared on $cleared nets that keep their wires"
-
-# ---------------------------------------------------------------- detailed route
-# With no cell added, resized or moved, every wire stands and the router is
-# not run again
-if { [llength $moved] > 0 || [dict size $changed] > 0 } {
-  set_thread_count $::env(NUM_CORES)
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
-} else {
-  puts "ECO: nothing changed, detailed routing not run"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-if { ![design_is_routed] } {
-  error "ECO: the design has unrouted nets"
+  return $outputs
 }
 
-rapla::extract 5_4_eco_after
-rapla::report_eco "routed, after repair"
+set swaps {}
+set to_slvt 0
+set setup_ends [find_timing_paths -path_delay max -slack_max $setup_target \
+                  -group_path_count 100000 -endpoint_path_count 1]
+dict for {name entry} [rapla::path_outputs $setup_ends] {
+  lassign $entry inst pin
+  set master [[$inst getMaster] getName]
+  if { $to_slvt >= $room || ![rapla::swappable $inst] || ![string match *_ASAP7_75t_L $master] } {
+    continue
+  }
+  set twin [$db findMaster [regsub {_L$} $master _SL]]
+  if { $twin == "NULL" || [get_property $pin slack_min] < $hold_guard } {
+    continue
+  }
+  lappend swaps [list $name [$twin getName]]
+  incr to_slvt
+}
+set to_lvt 0
+set hold_ends [find_timing_paths -path_delay min -slack_max $hold_target \
+                 -group_path_count 100000 -endpoint_path_count 1]
+dict for {name entry} [rapla::path_outputs $hold_ends] {
+  lassign $entry inst pin
+  set master [[$inst getMaster] getName]
+  if { ![rapla::swappable $inst] || ![string match *_ASAP7_75t_SL $master] } {
+    continue
+  }
+  set twin [$db findMaster [regsub {_SL$} $master _L]]
+  if { $twin == "NULL" || [get_property $pin slack_max] < $setup_guard } {
+    continue
+  }
+  lappend swaps [list $name [$twin getName]]
+  incr to_lvt
+}
+puts [format "ECO: round %d lists %d swaps to SLVT (%d setup endpoints under %s ps, room %d) and %d to LVT (%d hold endpoints under %s ps); SLVT %d of %d cells" \
+  $round $to_slvt [llength $setup_ends] $setup_target $room $to_lvt [llength $hold_ends] $hold_target $slvt $cells]
+set stream [open [rapla::swap_list $round] w]
+foreach swap $swaps {
+  puts $stream $swap
+}
+close $stream
+
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
