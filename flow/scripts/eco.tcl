@@ -110,12 +110,9 @@ set slvt 0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master getType] != "CORE" } {
-    continue
-  }
-  incr cells
-  if { [string match *_ASAP7_75t_SL [$master getName]] } {
-    incr slvt
+  if { [$master getType] == "CORE" } {
+    incr cells
+    incr slvt [string match *_ASAP7_75t_SL [$master getName]]
   }
 }
 set room [expr { int($slvt_share * $cells) - $slvt }]
@@ -140,41 +137,40 @@ proc rapla::path_outputs {ends} {
   return $outputs
 }
 
-set swaps {}
-set to_slvt 0
+# Swaps from flavour suffix from to suffix to for the cells on the paths
+# of ends, at most limit, where the output pin's guard_property (the other
+# check's slack) is at least guard
+proc rapla::list_swaps {ends from to guard_property guard limit} {
+  set db [ord::get_db]
+  set swaps {}
+  dict for {name entry} [rapla::path_outputs $ends] {
+    lassign $entry inst pin
+    set master [[$inst getMaster] getName]
+    if { [llength $swaps] >= $limit || ![rapla::swappable $inst] ||
+         ![string match *_ASAP7_75t$from $master] } {
+      continue
+    }
+    set twin [$db findMaster [regsub "${from}\$" $master $to]]
+    if { $twin != "NULL" && [get_property $pin $guard_property] >= $guard } {
+      lappend swaps [list $name [$twin getName]]
+    }
+  }
+  return $swaps
+}
+
+# A search frees the path ends of the one before, so each list is made
+# before the next search.
 set setup_ends [find_timing_paths -path_delay max -slack_max $setup_target \
                   -group_path_count 100000 -endpoint_path_count 1]
-dict for {name entry} [rapla::path_outputs $setup_ends] {
-  lassign $entry inst pin
-  set master [[$inst getMaster] getName]
-  if { $to_slvt >= $room || ![rapla::swappable $inst] || ![string match *_ASAP7_75t_L $master] } {
-    continue
-  }
-  set twin [$db findMaster [regsub {_L$} $master _SL]]
-  if { $twin == "NULL" || [get_property $pin slack_min] < $hold_guard } {
-    continue
-  }
-  lappend swaps [list $name [$twin getName]]
-  incr to_slvt
-}
-set to_lvt 0
+set setup_count [llength $setup_ends]
+set slvt_swaps [rapla::list_swaps $setup_ends _L _SL slack_min $hold_guard $room]
 set hold_ends [find_timing_paths -path_delay min -slack_max $hold_target \
                  -group_path_count 100000 -endpoint_path_count 1]
-dict for {name entry} [rapla::path_outputs $hold_ends] {
-  lassign $entry inst pin
-  set master [[$inst getMaster] getName]
-  if { ![rapla::swappable $inst] || ![string match *_ASAP7_75t_SL $master] } {
-    continue
-  }
-  set twin [$db findMaster [regsub {_SL$} $master _L]]
-  if { $twin == "NULL" || [get_property $pin slack_max] < $setup_guard } {
-    continue
-  }
-  lappend swaps [list $name [$twin getName]]
-  incr to_lvt
-}
+set hold_count [llength $hold_ends]
+set lvt_swaps  [rapla::list_swaps $hold_ends _SL _L slack_max $setup_guard 1000000]
+set swaps [concat $slvt_swaps $lvt_swaps]
 puts [format "ECO: round %d lists %d swaps to SLVT (%d setup endpoints under %s ps, room %d) and %d to LVT (%d hold endpoints under %s ps); SLVT %d of %d cells" \
-  $round $to_slvt [llength $setup_ends] $setup_target $room $to_lvt [llength $hold_ends] $hold_target $slvt $cells]
+  $round [llength $slvt_swaps] $setup_count $setup_target $room [llength $lvt_swaps] $hold_count $hold_target $slvt $cells]
 set stream [open [rapla::swap_list $round] w]
 foreach swap $swaps {
   puts $stream $swap
