@@ -84,6 +84,11 @@ if { $round > 0 } {
   puts "ECO: round $round applied $swapped swaps of round [expr { $round - 1 }]"
 }
 
+# Written before any parasitics: extract_parasitics drops the router's patch
+# wires from the database, and a database written after it in route-718cae4's
+# first ECO left 13,286 M2 minimum-area violations that sign-off found.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
 # ---------------------------------------------------------------- parasitics
 # ASAP7 has one set of extraction rules; each corner reads the SPEF itself,
 # since one read_spef leaves the fast corner's hold a few ps off.
@@ -176,5 +181,3 @@ foreach swap $swaps {
   puts $stream $swap
 }
 close $stream
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
