@@ -1162,13 +1162,16 @@ slow and fast corners, and that the slew at every clock pin stays within the
 The SRAM clock pins are joined to the tree after the register tree is built.
 They may be clocked early by design, which gives the SRAM inputs their hold
 margin without hold buffers (section 11.1). The ``ring_clk`` tree is small
-and local to the ring station in the north band. In run route-8122012, routed,
-sign-off measured a mean register arrival of 441.4 ps at SS and 289.4 ps
-at FF, port registers within 49.3 ps of the mean at SS and a register skew
-of 123.1 ps; the plan's 30 ps is missed at the south port registers
-(+44.7 ps at SS by the project's arrival report), and nine clock pins
-exceed the 60 ps slew limit, the worst a ring clock register's (150.6 ps
-at TT).
+and local to the ring station in the north band. A clock buffer whose sinks
+lie more than 60 um from it has them regrouped, each group with a buffer at
+its centre, before the tree is repaired. In run route-f0ecbbc, routed,
+sign-off measured a mean register arrival of 438.1 ps at SS and 286.8 ps at
+FF, port registers within 45.3 ps of the mean at SS and a register skew of
+124.6 ps; the plan's 30 ps is missed at the south port registers (+47.7 ps
+at SS by the project's arrival report after the tree), and one clock pin
+exceeds the 60 ps slew limit (64.8 ps at TT at
+``u_ring_station.ring_out_valid``, which the resizer's long-wire repair
+clocks through a buffer 74 um away).
 
 7.3 Clock gating
 ----------------
@@ -1307,10 +1310,11 @@ registers and chain 16 the ``ring_clk`` registers, on ``scan_in[16]`` and
 and ties ``scan_out`` low. The flow swaps all flip-flops for scan
 flip-flops after synthesis and stitches the chains by location after
 placement. No chain mixes clocks, so no lockup latch is needed, and no chain
-ends on the first stage of a synchronizer. In run route-8122012 the core
-chains hold 904 or 905 flip-flops each and the ring chain 444, 14,919 in
-all with the spare flip-flops (the project's scan shift simulation of the
-globally routed netlist).
+ends on the first stage of a synchronizer. A scan output that the last
+flip-flop of its chain would drive straight gets a buffer at its pin. In
+runs route-8122012 and route-f0ecbbc the core chains hold 904 or 905
+flip-flops each and the ring chain 444, 14,919 in all with the spare
+flip-flops (the project's scan shift simulation of the final netlist).
 
 A project script simulates a shift through every chain, and a short
 four-state simulation checks that no control output is unknown after reset.
@@ -1734,3 +1738,13 @@ These weaknesses are known and not resolved.
    most of the hold buffers (section 7.2).
 #. The clock trunk from the north edge to the middle of the strip is the
    tree builder's own buffered wire, not a trunk of hand-placed buffers.
+#. The routed block is repaired only by threshold swaps between the LVT
+   and SLVT twins of a cell, which leave every wire as it is. A hold miss
+   on a path without an SLVT cell and a slew miss stay, since a buffer or
+   a larger cell needs a detailed route of the routed block, and one of 41
+   nets took 31 minutes and 30 GB for its first pass. Run route-f0ecbbc
+   ends with hold 2.9 ps short at FF, and 3 pins at SS and 23 at FF over
+   the slew limit.
+#. The resizer's long-wire repair may buffer a clock leaf net: in run
+   route-f0ecbbc it clocks ``u_ring_station.ring_out_valid`` through a
+   buffer 74 um away, and that pin's clock slew is 64.8 ps at TT.

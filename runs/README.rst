@@ -96,6 +96,24 @@ not reach.
      - 0
      - 2
      - 24,972 (54%)
+   * - route-718cae4
+     - 369650c
+     - final and sign-off
+     - +11.3 at sign-off, after the ECO
+     - 0.0
+     - -2.9 at FF, at sign-off
+     - 0
+     - 2 by the router; 13,286 M2 minimum area at sign-off
+     - 25,193 (55%)
+   * - route-f0ecbbc
+     - 369650c
+     - final and sign-off
+     - +11.3 at sign-off, after the ECO
+     - 0.0
+     - -2.9 at FF, at sign-off
+     - 0
+     - 2
+     - 25,193 (55%)
 
 The run ``cts2`` used the flow of commit 97e6ef9 (the clock tree and pin
 changes of section 2.5) on the netlist that its folder held from
@@ -111,6 +129,11 @@ commit 8122012 (RTL 369650c), from an empty build folder, followed by
 hold in the table are at the slow and fast corners on the routed database
 extracted with OpenRCX, before the ECO; the DRC count is that of the
 router.
+
+The runs ``route-718cae4`` and ``route-f0ecbbc`` share one ``make route
+NUM_CORES=8`` with the flow of commit 47202b1 (section 2.10); each then ran
+``make final NUM_CORES=8``, with the ECO and final stages of the commit
+that names it. Their slack and hold are sign-off's.
 
 The runs ``place-w12``, ``cts-w12`` and ``route-w12`` used the flow scripts
 as they stood before commit e89693a, which committed them with later
@@ -551,9 +574,124 @@ Round 0 reads the same worst slacks as sign-off did (-38.9 ps and
 -8.2 ps). The hold misses are on paths without SLVT cells, so a swap to LVT
 cannot slow them; the platform's RVT cells are not in the flow's libraries.
 
-2.10 Not run
+2.10 Second routed run with the threshold ECO (route-718cae4, route-f0ecbbc)
+---------------------------------------------------------------------------
+
+``make route NUM_CORES=8`` with the flow of commit 47202b1 (RTL 369650c;
+the fixes of section 2.9, and repair margins of 20 ps setup, 10 ps hold and
+15% slew and capacitance), from synthesis on, since the flow SDC had
+changed; then ``make final NUM_CORES=8`` with the ECO and final stages of
+commit 718cae4 (route-718cae4) and again with those of commit f0ecbbc
+(route-f0ecbbc). Synthesis gave 73,465 cells (sign-off's figure).
+
+* Scan: 17 chains of 904 or 905 flip-flops and one of 444, as before; the
+  13 scan outputs that the last flop drove now have their buffers
+  (sign-off's port_buffers item passes).
+* Tree: four leaves had sinks beyond 60 um and were regrouped, with three
+  buffers added; the ring clock's leaves were not among them in this
+  placement. Before repair setup -38.8 ps and hold -108.8 ps; after repair
+  +19.9 ps and +9.6 ps. Mean register arrival 468.2 ps at SS and 304.1 ps
+  at FF; port registers -21.7 to +47.7 ps from the mean at SS, -21.4 to
+  +27.3 ps at FF (the project's arrival report, placement parasitics).
+* Global route: no overflow, 764,097 um; repair added 6 slew buffers and
+  683 hold buffers; setup +20.04 ps. The final netlist holds 10,278 hold
+  cells (9,595 HB4xp67 from the tree's repair, 683 BUFx2), counted by
+  instance name.
+* Detailed route: 28,765, 4,032, 3,017, 89, 7 violations after the first
+  five iterations, then the same 2 M4 spacing violations at the pins of
+  ``u_rdstage_lo`` and ``u_wrstage_lo`` as in route-8122012 until the 64th;
+  2 h 00 min, 34.0 GB.
+* ECO, extracted: setup -24.5 ps at SS and hold -2.9 ps at FF before the
+  swaps (14 endpoints under 0 ps: 6 registers, 2 port registers, 6 scan
+  inputs); round 0 listed 372 swaps to SLVT, round 1 read +11.3 ps and
+  listed none; SLVT 655 of 85,905 cells before, 1,027 (1.2%) after. No hold
+  path had an SLVT cell to swap back.
+
+The whole sign-off run on route-718cae4 ended SIGNOFF FAIL (21 passed;
+failed lvs; open routing, drc, slack, clocks, electrical, goals). The power
+grid's M6.W.2 and V7.M7.EN.1 markers were gone, the shift hold on
+``rst_n`` passed, setup passed (+11.3 ps), and one clock pin remained over
+the slew limit (64.8 ps at TT, ``u_ring_station.ring_out_valid``). But the
+routing check counted 13,286 M2 minimum-area violations and thousands of
+corner-spacing ones, with the note::
+
+    note: no wire has a patch: extract_parasitics drops them, so write the
+    database and the DEF before it
+
+and the DRC deck found 25,727 V1.M2.EN.2 markers, while lvs found 19 M2
+shapes of the database missing from the GDS, where the GDS merge had
+warned of 21 M2 paths joined "because of short-edged begin or end
+segments". eco.tcl had written its database after extracting. Commit
+f0ecbbc writes it before any parasitics, and route-f0ecbbc's merge gave no
+such warning.
+
+The whole sign-off run on route-f0ecbbc, ``signoff run
+signoff/rapla_asm.toml --record -j 8`` (signoff 1.6d, both modes, about
+28 minutes), was made twice. The first ended SIGNOFF FAIL only because
+drc passed under its pending row (``nothing fails under the pending row
+rapla_asm:drc: remove the row``); with the pending list rewritten to the
+misses it had found, the second, whose record runs/signoff.csv is, ended::
+
+    SIGNOFF OPEN rapla_asm (not signed off): 23 passed; open: routing,
+    slack, clocks, electrical, goals; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-8122012
+     - route-f0ecbbc
+   * - setup, SS
+     - -38.9 ps, 99 endpoints
+     - +11.3 ps
+   * - hold, FF (func and shift)
+     - -8.2 ps, 15 endpoints; shift -73.5 ps on ``rst_n``
+     - -2.9 ps, 10 endpoints; ``rst_n`` met
+   * - slew over 320 ps
+     - 38 pins at FF, worst 369.1 ps
+     - 3 pins at SS (worst 382.3 ps, a scan link), 23 at FF (329.8 ps, net6926)
+   * - port buffers
+     - 13 scan outputs without one
+     - pass
+   * - clock pin slew, TT
+     - 150.6 ps, 9 pins
+     - 64.8 ps, 1 pin
+   * - drc (97 of 484 windows)
+     - 181 M6.W.2, 48 V7.M7.EN.1
+     - pass
+   * - routing
+     - 2 M4 spacing at SRAM pins
+     - the same 2
+   * - ir, VSS and VDD
+     - 1.08%, 1.01%
+     - 1.41%, 1.37% (6 cuts a level in the M5 to M8 stacks)
+   * - power, TT
+     - 83.1 mW
+     - 83.1 mW
+   * - mean register arrival, SS and FF
+     - 441.4 and 289.4 ps
+     - 438.1 and 286.8 ps
+   * - port registers against the mean, SS
+     - 49.3 ps
+     - 45.3 ps
+
+The other checks pass as in route-8122012, lvs and gatesim included. The
+clock pin that misses, ``u_ring_station.ring_out_valid/CLK``, takes its
+clock alone from ``wire10276``, a BUFx6f that the resizer's long-wire repair
+set at y 354.0 um, 74 um south of it; the FF slew misses are the 92 loads
+of ``net6926`` on one BUFx10 (``place6927``), read on the final database.
+The worst paths are in runs/route_f0ecbbc_paths.txt and the layout picture
+is runs/route_f0ecbbc.png. The project's own checks on the same database
+(``make signoff-own``): the floorplan check passes (317,029 checks; SLVT
+1,027 of 85,905 cells, 1.2%), the scan shift passes on the final netlist
+(17 chains, 14,919 flip-flops) with its self-test, and the four-state
+self-test passes. The early run on its placed database (``--early``,
+``--out build/so_early``) passed lock, placement, constrained, exceptions
+and sdc.
+
+2.11 Not run
 ------------
 
-The remaining clock slew misses of route-8122012 were not read one by one.
 Hold buffers on the routed block need a detailed route, which section 2.9
-shows does not fit.
+shows does not fit; the slew misses likewise need new or larger cells.
