@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module rapla_asm #(
-    parameter MERGE_WAYS = 12
+    parameter MERGE_WAYS = 8
 ) (
     // Clocks, resets and test
     input          clk,

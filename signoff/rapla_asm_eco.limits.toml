@@ -99,7 +99,14 @@ driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10
 
 # ---------------------------------------------------------------- throughput
-# One update per two cycles, from the workload run's FIGURE cycles_per_kupdate
+# Eight merge ways sort a batch in three passes: one update per three cycles,
+# from the workload run's FIGURE cycles_per_kupdate
 [[goal]]
 figure = "bench_cycles_per_kupdate"
-max    = 2000
+max    = 3000
+
+# ---------------------------------------------------------------- outline
+# 4:1 outline at 50% starting utilization, for the design at eight merge ways
+[[goal]]
+figure = "die_area_um2"
+max    = 45000
