@@ -313,3 +313,152 @@ its own. This table gives them with the check of each change.
        staging model gives both kinds of entry the same size, so it checks
        the order and not the size (specification, sections 3.1 and 10.1).
      - splits (batch 1, 16 inserts to an empty vertex)
+
+5 Three-pass mode at eight ways
+===============================
+
+At ``MERGE_WAYS`` = 8 a batch of 128 runs takes three passes. The run
+buffers then swap roles at every pass, the tag carries a two-bit pass field,
+and pass control hands a buffer to the run former once every leaf has left
+pass 2 of the batch before. This review read the specification (sections 1
+to 4, 8 and 11), the interface specification and the sort path RTL, worked
+the cases of the table below through the RTL, and ran each of them. Most
+cases run in the three-pass unit bench (``tests/unit/run_three_pass.sh``),
+which drives the top level with a memory model and checks the pass control,
+tree and cancel unit from inside. Each of its checks was seen to reject a
+deliberately broken input, and those fault runs stay in the script.
+
+This table gives the cases. Run names without a prefix are runs of the
+three-pass unit bench, and ``+test`` names are runs of the top-level
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 43 8 42
+
+   * - ID
+     - Case worked
+     - Outcome
+     - Test or run
+   * - TP-1
+     - Buffer roles. An even batch is written into A by the run former.
+       Pass 1 reads A and writes B, pass 2 reads B and writes A, and pass 3
+       streams A through the cancel unit. An odd batch swaps A and B, so
+       batch k+1 goes into the buffer that pass 2 of batch k has read.
+     - holds
+     - In roles every run buffer write and leaf read of 20 batches matches
+       this mapping, and the root sends only pass 3 to the cancel unit.
+       roles_fault is rejected. In ``run_sort_path.sh 8`` a full batch takes
+       3,072 root cycles, and a record reaches the root 6 cycles after its
+       bank read in each pass.
+   * - TP-2
+     - Ingress during the final pass. The run former writes batch k+1 only
+       once every leaf has left pass 2 of batch k, that is while pass 3 of
+       batch k is read. The input buffer and the run former take up to 20
+       updates of batch k+1 before that point and hold them.
+     - holds
+     - In roles the first run buffer write of a waiting batch k+1 comes two
+       cycles after the last pass-2 read of batch k, and 5 to 33 cycles
+       before pass 3 of batch k reaches the root. No run takes more than 20
+       updates earlier. ingress_fault (the run former's go flag forced high
+       for five cycles in pass 2 of batch 0) is rejected.
+   * - TP-3
+     - Tags and batch-end tokens. The tag has 9 bits (3 batch, 2 pass,
+       4 group). Pass 1 has up to 16 groups of 64, pass 2 up to two groups
+       of 512 and pass 3 one group. Batches of 1, 7, 8, 9, 63, 64, 65, 511,
+       512, 513, 1,023 and 1,024 updates, a cut batch, and 20 batches so
+       that the batch field wraps twice.
+     - holds
+     - In roles each batch shows passes 1, 2 and 3 in turn at the root, with
+       all its records, groups ascending and in range, and keys ascending
+       within a group. The cancel output with one token per batch and all
+       20 summaries match. tags_fault and stream_fault are rejected.
+       ``run_sort_path.sh 8`` checks 121 batches and 121 tokens.
+   * - TP-4
+     - Batch barrier. Write responses take 2,600 cycles, longer than
+       passes 1 and 2 of the next batch, and each batch reads the blocks
+       that the batch before wrote.
+     - holds
+     - In barrier the tokens wait at the barrier for 22,956 cycles in all,
+       no read meets an outstanding write, and the counts of five batches
+       match. barrier_fault (barrier forced open) is rejected. In roles the
+       barrier of batches 0 to 2 is set during pass 1 of the next batch.
+   * - TP-5
+     - Free-list credits and rule H2. The first record of batch 0 splits a
+       full block with the free list empty, the pointer follows all 1,024
+       updates of batch 1, and batch 2 waits for summary 0. The split holds
+       pass 3 of batch 0, during which batch 1 must be taken (TP-2).
+     - holds
+     - In h2 pass 3 of batch 0 starts at cycle 2,175. The last update of
+       batch 1 is taken at 3,165, when 100 of the 999 outputs of batch 0
+       have left the cancel unit, the pointer at 3,166 and ``upd_credit``
+       pulses at 3,171, once for the one split. h2_fault (batch 2 sent
+       ahead of the pointer, before summary 0) stops the engine, as the
+       interface specification, section 3.2, allows. ``+test=freelist``
+       passes.
+   * - TP-6
+     - Core reset in pass 1. ``rst_n`` low for 16 ``clk`` cycles at record
+       300 of pass 1 of batch 2, with full batches. The reset clears the
+       leaves, both fill states, the size queue and the run former, so the
+       stale buffer contents are never read.
+     - holds
+     - In core_reset_pass1 the reset acts two cycles after the pin, in pass
+       1, and the ports hold their reset state. The sort path is idle
+       afterwards, and four new batches give their outputs and summaries 0
+       to 3 with no record or token of the batches cut. reset_fault (core
+       reset kept from the sort path, pass 2) is rejected.
+       ``+test=reset_core`` and ``+test=reset_both`` pass.
+   * - TP-7
+     - Core reset in pass 2, as TP-6.
+     - holds
+     - core_reset_pass2, as TP-6.
+   * - TP-8
+     - Core reset in pass 3, while the block path works on batch 2.
+     - holds
+     - core_reset_pass3, as TP-6, with 61 reads outstanding at the reset.
+   * - TP-9
+     - Ring reset in pass 1. ``ring_rst_n`` low for 4 ``ring_clk`` cycles at
+       record 300 of pass 1 of batch 2. The ring reset reaches only the
+       ring station.
+     - holds
+     - In ring_reset_pass1 the root passes 18 records during the ring reset,
+       the core stays configured, and all six batches give their outputs
+       and summaries. ring_fault (ring reset forced onto the sort path,
+       pass 2) is rejected. ``+test=reset_ring`` and ``+test=ring_cut``
+       pass.
+   * - TP-10
+     - Ring reset in pass 2, as TP-9.
+     - holds
+     - ring_reset_pass2, as TP-9, with 18 root records during the ring
+       reset.
+   * - TP-11
+     - Ring reset in pass 3, with the root held by the block path.
+     - holds
+     - ring_reset_pass3, as TP-9, with 6 root records during the ring
+       reset.
+
+This table gives the runs behind these cases and their result lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/rapla_asm.toml --only bench``
+     - bench 16 of 16 items passed, each of the twelve runs prints BENCH
+       PASS, ``bench_cycles_per_kupdate`` = 3013.4
+   * - ``tests/unit/run_sort_path.sh 8``
+     - PASS sort_path_tb MERGE_WAYS=8
+   * - ``tests/unit/run_three_pass.sh``
+     - three_pass: 17 passed, 0 failed (nine runs and eight fault runs)
+
+No case fails. The port takes up to 20 updates of the next batch before a
+run buffer is free, while the interface specification, section 3.1, lets an
+update leave the input buffer only when a run buffer can take its batch.
+Several statements of the specification still describe the 12-way build.
+They are the ``MERGE_WAYS`` of 12 and the two passes in section 1, the
+steady state in section 4.2, the tag widths in section 4.3, the throughput
+limit of 2,000 and the figure of 2,013.4 in sections 4.4 and 4.5, and the
+four node levels in section 11.3. At eight ways the tree has three node
+levels, the sign-off limit is 3,000, and the workload run gives 3,013.4.
