@@ -1088,3 +1088,63 @@ those outcomes.
    * - Counters copied, acknowledge high
      - Nothing is lost.
      - Nothing is lost.
+
+8 ECO revision
+==============
+
+The ECO revision differs from the base revision in one rule of the batch
+semantics. A group of updates to one edge in one batch whose first update is
+an insert and whose last is a delete leaves no record (the specification,
+section 2.2). The ports, the record formats, the streams and the register
+ring are the same in both revisions.
+
+8.1 Host rule
+-------------
+
+In the ECO revision the host keeps to one more rule, given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Rule
+     - Content
+   * - H4
+     - An insert is sent only for an edge that is absent, counting every
+       update sent before it. The engine does not check this.
+
+Under H4 the edge of a dropped group was absent before its batch. The base
+revision reduces such a group to a delete of an absent edge, which is a no-op
+and changes no block. Both revisions therefore leave the same memory image
+and write the same blocks with the same contents. A host that breaks H4 by
+inserting a present edge and deleting it later in the same batch keeps the
+edge in the ECO revision, whereas the base revision removes it. The memory
+image, the writes and the summary counts of that and later batches may then
+differ.
+
+8.2 Differences at the ports
+----------------------------
+
+This table gives what differs at the ports when the host keeps to H4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Port or record
+     - Difference
+   * - AXI4 reads
+     - Fewer block reads. A home block is not read when all records of its
+       vertex were dropped, and a chain block is not read when only dropped
+       records would have reached it.
+   * - AXI4 writes
+     - None.
+   * - Summary record
+     - No-ops fewer by one for each dropped group. The records removed by
+       the cancel unit rise by the same number. Inserts, deletes and splits
+       are the same.
+   * - ``BLOCKS_READ``, ``CHAIN_READS``
+     - Lower by the reads saved.
+   * - Cycle timing
+     - Summaries, credit pulses and the fall of ``sts_busy`` may come
+       earlier, since fewer reads are waited for.
