@@ -1513,18 +1513,53 @@ and corners comes from sign-off and has not been measured yet.
 
 After netlist freeze one functional change is made. When the first operation
 on an edge within a batch is an insert and the last is a delete, no record
-survives (section 2.2). The change adds a first-operation flag to the cancel
-unit and changes only its emit condition. The batch-end token already lets a
-batch with no surviving record end.
+survives (section 2.2). The change is confined to the one-cycle decision of
+the cancel unit, which gains one register and a new emit condition. The
+batch-end token already lets a batch with no surviving record end.
 
-The change is applied by a script to the routed base database, with at most
-200 cells added or moved and the clock tree frozen. The new flip-flop joins
-an existing clock leaf and scan chain, as a spare flip-flop where one is
-close. The RTL change is a patch that the Makefile applies to a copy. Both
-revisions are signed off with the same limits, and the trace comparison
-between them may show only the block reads that the ECO saves and the
-summary counts that follow from them. The patch has not been written yet,
-and no ECO revision has been built.
+A group starts when a record is taken (``step``) while no record is held or
+its key differs from the held one. This table gives the register that the
+change adds beside ``held_key`` and ``held_op``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 20 48
+
+   * - Register
+     - Bits
+     - Reset
+     - Content
+   * - ``held_first_insert``
+     - 1
+     - none
+     - Operation of the first record of the held group, 1 for an insert.
+       Loaded when a group starts (``held_start``) and kept while records
+       of the same key follow.
+
+The register is read only while ``held_valid`` is set, so like the held key
+it is not reset. A held record still closes as before (``held_close``) and
+frees its place, but it is pushed to the block merger only if
+``held_op | ~held_first_insert`` holds. A dropped group therefore takes the
+same cycles in the cancel unit as one that leaves.
+
+The change is expected to take one scan flip-flop and about a dozen gates.
+Starting a group takes a NAND2, a NOR2 and two inverters, holding the
+register takes an AOI22 and two inverters, and the emit condition takes a
+NAND2, a NOR2 and three inverters. Fewer are needed where a net of the base
+netlist already carries an inverse. The spare groups clustered around the
+cancel unit (section 6.6) hold these cells, and one of their scan flip-flops
+is already on a ``clk`` leaf and in a scan chain.
+
+The ECO is made on the routed base database, with at most 200 cells added or
+moved. The clock tree, pins and outline are frozen, and so is the placement
+of the base cells apart from fillers. The RTL of the ECO revision is the
+frozen RTL with a patch of the cancel unit, which ``make eco-rtl`` applies to
+a copy and which must apply without offset or fuzz. Both revisions are signed
+off with the same limits.
+Under the host rule of the interface specification, section 8, the trace
+comparison between them may show only the block reads that the ECO saves and
+the no-op counts that follow from them. The layout ECO has not been made
+yet, so the frozen checks and the cell budget have not been run.
 
 13 Verification
 ===============
@@ -1534,7 +1569,7 @@ self-checking top-level testbench is written from the specification by an
 author other than the RTL's, and checks the final memory image, the
 summaries and the AXI4 protocol against the expectations of the reference
 model. Its runs are selected with ``+test=NAME`` and a seed, as this table
-lists.
+lists, and the ECO revision with ``+revision=eco``.
 
 .. list-table::
    :header-rows: 1
@@ -1603,10 +1638,37 @@ lists.
        commits back to back, bases written after a commit, a snapshot in
        mid-traffic, a core reset that brings back the last commit, and a
        ring reset followed by a core reset that gives zero bases.
+   * - batch_sizes, second case
+     - Case eco_cancel, after a core reset. Eight batches on edges absent and
+       present before them. Insert then delete, insert delete insert, delete
+       insert delete, the other operation sequences, lone inserts and deletes,
+       neighbouring keys, and chained vertices whose saved reads include chain
+       reads. An edge inserted first and deleted last in a full batch, and an
+       insert that ends a cut batch and is deleted by the next batch. Three
+       batches leave no record in the ECO revision. The first has 80 updates
+       and follows 400 writes whose responses take 150 to 400 cycles, the
+       second is a cut batch of 1,024 updates, and the last has two. Read
+       latency of 30 to 200 cycles, out of order and interleaved.
 
 All twelve runs pass, and their port traces are kept as the baseline for
 the trace comparison of section 11.3. The workload run misses its limit
 (section 4.5).
+
+The case eco_cancel is written for the ECO rule of section 2.2 and checks
+each revision against its own expectations. It runs as the second case of
+the batch_sizes run, since sign-off allows twelve runs at most, and the ECO
+run list repeats the twelve runs with ``+revision=eco``. The updates of an
+edge are placed by position in the batch, so that its first and last
+operation meet in one run of eight, in one pass-1 group of eight runs, in
+one pass-2 group, or only in the final pass (section 4.1 at eight ways).
+Three edges have an update in 126 of the 128 runs of a full batch, and a
+merge that loses the arrival order changes the first or last operation of
+their groups. The case generator compares the summary counts, reads, writes
+and chain reads of every batch in both revisions with counts stated in the
+case, and stops if the reference model differs. The run also checks that the
+80-update batch is taken before the summary of the batch before it, so that
+its batch-end token can reach the merger while write responses are
+outstanding.
 
 These cases have no run yet, as this table gives.
 
@@ -1616,9 +1678,6 @@ These cases have no run yet, as this table gives.
 
    * - Case
      - State
-   * - ECO revision
-     - No run covers it yet. The ECO patch is not built, and the run list
-       runs the base revision only.
    * - A vertex with more than 64 entries
      - No run covers it yet. The largest vertex of any run takes 63
        entries.

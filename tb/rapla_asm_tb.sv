@@ -1329,6 +1329,30 @@ module rapla_asm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // ECO cases
+  // --------------------------------------------------------------------------
+
+  // Batch 4 of eco_cancel leaves no record in the ECO revision. Its token must reach the merger
+  // while batch 3 still waits for write responses, so batch 4 has to be in before that summary.
+  task automatic run_eco_cancel();
+    memory_defaults();
+    u_host.gap_percent        = 5;
+    u_host.ready_percent      = 70;
+    u_memory.read_latency_min = 30;
+    u_memory.read_latency_max = 200;
+    u_memory.reorder          = 1'b1;
+    u_memory.interleave       = 1'b1;
+    u_memory.b_latency_min    = 150;
+    u_memory.b_latency_max    = 400;
+    restart_case("eco_cancel");
+    finish_case();
+    $display("BENCH NOTE case %s: batch 4 accepted by cycle %0d, summary of batch 3 at cycle %0d",
+             case_name, u_host.last_update_cycle[4], u_host.summary_cycle[3]);
+    expect_before("batch 4 accepted before the summary of batch 3", u_host.last_update_cycle[4],
+                  u_host.summary_cycle[3]);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -1340,8 +1364,11 @@ module rapla_asm_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    if ($value$plusargs("rev=%s", revision)) begin
+    if ($value$plusargs("revision=%s", revision) || $value$plusargs("rev=%s", revision)) begin
       eco = revision == "eco";
+      if (revision != "eco" && revision != "base") begin
+        fail($sformatf("unknown revision %s", revision));
+      end
     end
     $display("BENCH NOTE test %s seed %0d revision %s period %0.3f ns", test_name, seed, eco ? "eco" : "base", period_ns);
     settings(test_name);
@@ -1371,7 +1398,11 @@ module rapla_asm_tb;
         run_split_entries("split_entries", 1, 62);
         run_split_entries("split_held", 63, 124);
       end
-      "backpressure", "batch_sizes": run_plain(test_name);
+      "batch_sizes": begin
+        run_plain(test_name);
+        run_eco_cancel();
+      end
+      "backpressure": run_plain(test_name);
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

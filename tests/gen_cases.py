@@ -47,8 +47,9 @@ class Case:
         self.spare_start = 0
         self.spare_end = 0
         self.ignored_bits = False
-        self.expected_chains = {}
-        self.expected_totals = {}
+        self.expected_chains = []
+        self.expected_totals = []
+        self.expected_summaries = []
 
     # vertex numbering inside the window
     def vertex(self, number):
@@ -93,15 +94,20 @@ class Case:
             start += count
         return self.chain(number, blocks, garbage)
 
-    # expectations stated with the case, checked against the model in both revisions
-    def expect_chain(self, number, blocks):
-        self.expected_chains[self.vertex(number)] = [list(entries) for entries in blocks]
+    # expectations stated with the case, checked against the model in both revisions or in the one named
+    def expect_chain(self, number, blocks, revision=None):
+        self.expected_chains.append((revision, self.vertex(number), [list(entries) for entries in blocks]))
 
-    def expect_totals(self, **totals):
-        self.expected_totals.update(totals)
+    def expect_totals(self, revision=None, **totals):
+        self.expected_totals.append((revision, totals))
+
+    def expect_summary(self, batch, revision, **fields):
+        self.expected_summaries.append((revision, batch, fields))
 
     def check_expectations(self, engine, history, revision):
-        for vertex, blocks in self.expected_chains.items():
+        for wanted, vertex, blocks in self.expected_chains:
+            if wanted not in (None, revision):
+                continue
             found = chain_entries(engine, vertex)
             if found != blocks:
                 raise model.ModelError(f"{self.name} ({revision}): chain of vertex {vertex} is {found}, expected {blocks}")
@@ -110,10 +116,20 @@ class Case:
             "writes":      sum(len(stats.writes) for stats in history),
             "chain_reads": sum(stats.chain_reads for stats in history),
             "splits":      sum(stats.summary.splits for stats in history),
+            "batches":     len(history),
         }
-        for key, value in self.expected_totals.items():
-            if totals[key] != value:
-                raise model.ModelError(f"{self.name} ({revision}): {key} {totals[key]}, expected {value}")
+        for wanted, expected in self.expected_totals:
+            for key, value in expected.items():
+                if wanted in (None, revision) and totals[key] != value:
+                    raise model.ModelError(f"{self.name} ({revision}): {key} {totals[key]}, expected {value}")
+        for wanted, batch, fields in self.expected_summaries:
+            if wanted != revision:
+                continue
+            summary = history[batch].summary if batch < len(history) else None
+            for key, value in fields.items():
+                found = getattr(summary, key, None)
+                if found != value:
+                    raise model.ModelError(f"{self.name} ({revision}): batch {batch} {key} {found}, expected {value}")
 
     # update generation
     def edges(self, vertex):
@@ -865,6 +881,275 @@ def case_continuation():
     return case
 
 
+# ----------------------------------------------------------------------------
+# ECO cases
+# ----------------------------------------------------------------------------
+
+# Effect of an edge's group by its first and last operation, in the base and
+# the ECO revision, for an edge absent and present before the batch (None:
+# no record survives)
+GROUP_EFFECTS = {
+    (model.INSERT, model.INSERT): (("insert", "noop"),   ("insert", "noop")),
+    (model.INSERT, model.DELETE): (("noop",   "delete"), (None,     None)),
+    (model.DELETE, model.INSERT): (("insert", "noop"),   ("insert", "noop")),
+    (model.DELETE, model.DELETE): (("noop",   "delete"), ("noop",   "delete")),
+}
+
+INSERT_FIRST_DELETE_LAST = [(1, 0), (1, 1, 0), (1, 0, 0), (1, 0, 1, 0)]
+OTHER_SEQUENCES          = [(1, 0, 1), (0, 1, 0), (0, 1), (1, 1), (0, 0), (0, 0, 1), (1, 0, 0, 1)]
+
+
+class EcoPlan:
+    """Batches laid out by position, with the summary counts, reads and writes of both revisions
+    tallied from GROUP_EFFECTS. A chained vertex is touched only above its home block's last entry."""
+
+    def __init__(self, case, singles, chained):
+        self.case = case
+        self.random = case.random
+        self.singles = list(singles)
+        self.chained = dict(chained)
+        self.edges = {revision: {vertex: set(case.initial[vertex]) for vertex in [*singles, *chained]}
+                      for revision in ("base", "eco")}
+        self.totals = {revision: {"reads": 0, "writes": 0, "chain_reads": 0, "splits": 0}
+                       for revision in ("base", "eco")}
+        self.batches = 0
+
+    def start(self, size):
+        self.slots = [None] * size
+        self.groups = []
+        self.free_vertices = [vertex for vertex in self.singles]
+        self.random.shuffle(self.free_vertices)
+
+    # vertices and destinations
+    def take_vertex(self, vertex=None):
+        vertex = self.free_vertices[-1] if vertex is None else vertex
+        self.free_vertices.remove(vertex)
+        return vertex
+
+    def present(self, vertex):
+        low = self.chained.get(vertex, -1)
+        both = self.edges["base"][vertex] & self.edges["eco"][vertex]
+        choices = sorted(value for value in both if value > low)
+        return self.random.choice(choices) if choices else None
+
+    def absent(self, vertex):
+        low = self.chained.get(vertex, -1)
+        while True:
+            value = self.random.randrange(low + 1, DESTINATION_TOP)
+            if all(value not in self.edges[revision][vertex] for revision in ("base", "eco")):
+                return value
+
+    def destination(self, vertex, present):
+        value = self.present(vertex) if present else None
+        return self.absent(vertex) if value is None else value
+
+    # layout
+    def free_positions(self):
+        return [position for position, slot in enumerate(self.slots) if slot is None]
+
+    def place(self, vertex, destination, ops, positions=None):
+        if positions is None:
+            positions = sorted(self.random.sample(self.free_positions(), len(ops)))
+        if list(positions) != sorted(positions) or len(positions) != len(ops):
+            raise model.ModelError("group positions must rise with the operations")
+        if any((vertex, destination) == group[:2] for group in self.groups):
+            raise model.ModelError(f"edge ({vertex}, {destination}) placed twice in one batch")
+        for position, op in zip(positions, ops):
+            if self.slots[position] is not None:
+                raise model.ModelError(f"position {position} placed twice")
+            self.slots[position] = (vertex, destination, op)
+        self.groups.append((vertex, destination, tuple(ops)))
+
+    def place_new(self, ops, present, positions=None):
+        vertex = self.take_vertex()
+        self.place(vertex, self.destination(vertex, present), ops, positions)
+        return vertex
+
+    def fill(self, applied_only=False):
+        """One update each on a vertex of its own in every free position."""
+        for position in self.free_positions():
+            vertex = self.take_vertex()
+            choice = self.random.random()
+            if applied_only:
+                choice *= 0.8
+            if choice < 0.4 and self.present(vertex) is not None:
+                self.place(vertex, self.present(vertex), [model.DELETE], [position])
+            elif choice < 0.8:
+                self.place(vertex, self.absent(vertex), [model.INSERT], [position])
+            elif choice < 0.9 and self.present(vertex) is not None:
+                self.place(vertex, self.present(vertex), [model.INSERT], [position])
+            else:
+                self.place(vertex, self.absent(vertex), [model.DELETE], [position])
+
+    # tally and hand the batch to the case
+    def finish(self, last=True):
+        if None in self.slots:
+            raise model.ModelError("batch with an empty position")
+        cut = 0 if last else 1
+        for revision in ("base", "eco"):
+            counts = {"insert": 0, "delete": 0, "noop": 0}
+            survivors, applied, inserts = set(), set(), {}
+            for vertex, destination, ops in self.groups:
+                present = destination in self.edges[revision][vertex]
+                effect = GROUP_EFFECTS[(ops[0], ops[-1])][revision == "eco"][present]
+                if effect is None:
+                    continue
+                counts[effect] += 1
+                survivors.add(vertex)
+                if effect == "insert":
+                    self.edges[revision][vertex].add(destination)
+                    inserts[vertex] = inserts.get(vertex, 0) + 1
+                    applied.add(vertex)
+                elif effect == "delete":
+                    self.edges[revision][vertex].discard(destination)
+                    applied.add(vertex)
+            for vertex, added in inserts.items():
+                low = self.chained.get(vertex, -1)
+                held = sum(1 for value in self.edges[revision][vertex] if value > low)
+                if held > model.ENTRY_LIMIT:
+                    raise model.ModelError(f"vertex {vertex} would split")
+            chained = sum(1 for vertex in survivors if vertex in self.chained)
+            self.totals[revision]["reads"] += len(survivors) + chained
+            self.totals[revision]["chain_reads"] += chained
+            self.totals[revision]["writes"] += len(applied)
+            self.case.expect_summary(self.batches, revision, cut=cut, updates=len(self.slots),
+                                     inserts=counts["insert"], deletes=counts["delete"], noops=counts["noop"],
+                                     splits=0)
+        self.case.batch(self.slots, last=last, shuffle=False)
+        self.batches += 1
+
+    def expect(self):
+        for revision in ("base", "eco"):
+            self.case.expect_totals(revision, batches=self.batches, **self.totals[revision])
+
+
+# Edges whose first operation is an insert and last a delete, next to every
+# other sequence, with the operations of one edge in one run of eight, in
+# different runs, in different pass-1 groups of eight runs, in the two
+# halves that meet only in the final pass, and on both sides of a batch end.
+def case_eco_cancel():
+    case = Case("eco_cancel", 2323, 0x21_0000_0000, 2048, 64, vertex_offset=0x3_0000)
+    rand = case.random
+    singles = [case.home(number, rand.randint(0, 5)) for number in range(2040)]
+    chained = {}
+    for number in range(2040, 2048):
+        vertex = case.spread_chain(number, [6, 3])
+        chained[vertex] = sorted(case.initial[vertex])[5]
+    plan = EcoPlan(case, singles, chained)
+    insert, delete = model.INSERT, model.DELETE
+    spread = [run for run in range(128) if run not in (5, 6)]
+
+    # batch 0: 1,024 updates, last on the final one
+    plan.start(1024)
+    plan.place_new((insert, delete), False, (0, 1023))
+    plan.place_new((insert, delete), False, (16, 17))
+    plan.place_new((insert, delete), True, (18, 23))
+    plan.place_new((insert, delete), False, (7, 8))
+    plan.place_new((delete, insert, delete), True, (15, 20, 31))
+    plan.place_new((insert, delete), True, (63, 64))
+    plan.place_new((insert, delete, insert), False, (100, 300, 400))
+    plan.place_new((insert, delete), False, (511, 512))
+    plan.place_new((insert, insert, delete), True, (200, 700, 900))
+    plan.place_new((delete, insert), False, (505, 516))
+    plan.place_new((delete, insert, delete), False, (10, 600, 1000))
+    plan.place_new((insert, delete, delete), True, (130, 132, 1010))
+    plan.place_new((insert, delete) * 8, False, range(40, 56))
+    middle = [rand.choice((insert, delete)) for _ in spread[2:]]
+    plan.place_new((insert, *middle, delete), True, [8 * run + 3 for run in spread])
+    plan.place_new((delete, *[insert] * (len(spread) - 2), delete), False, [8 * run + 5 for run in spread])
+    plan.place_new((insert, *[delete] * (len(spread) - 2), insert), False, [8 * run + 6 for run in spread])
+
+    # neighbouring keys: one destination apart, the highest and lowest
+    # destinations of adjacent sources, and sources one bit apart
+    def neighbours_free(number):
+        entries, following = case.initial[case.vertex(number)], case.initial[case.vertex(number + 1)]
+        return (entries and min(entries) > 0 and min(entries) + 1 not in entries
+                and DESTINATION_TOP - 1 not in entries and 0 not in following)
+
+    number = next(number for number in range(0, 1000, 4) if neighbours_free(number))
+    low, high = case.vertex(number), case.vertex(number + 1)
+    one, other = case.vertex(number + 2), case.vertex(number + 2 + 1024)
+    for vertex in (low, high, one, other):
+        plan.take_vertex(vertex)
+        plan.singles.remove(vertex)
+    kept = min(case.initial[low])
+    plan.place(low, kept - 1, (insert, delete))
+    plan.place(low, kept, (insert, delete))
+    plan.place(low, kept + 1, (insert,))
+    plan.place(low, DESTINATION_TOP - 1, (insert, delete))
+    plan.place(high, 0, (insert, delete))
+    shared = plan.absent(one)
+    while shared in case.initial[other]:
+        shared = plan.absent(one)
+    plan.place(one, shared, (insert, delete))
+    plan.place(other, shared, (insert,))
+    chain_vertices = sorted(chained)
+    plan.place(chain_vertices[0], plan.absent(chain_vertices[0]), (insert, delete))
+    plan.place(chain_vertices[1], plan.present(chain_vertices[1]), (insert, delete))
+    plan.fill()
+    plan.finish()
+    case.expect_chain(number, [sorted(case.initial[low] - {kept} | {kept + 1})], "base")
+    case.expect_chain(number, [sorted(case.initial[low] | {kept + 1})], "eco")
+    case.expect_chain(number + 2 + 1024, [sorted(case.initial[other] | {shared})])
+
+    # batch 1: cut at 1,024 updates, its last update an insert that batch 2 deletes
+    plan.start(1024)
+    crossing = plan.take_vertex()
+    crossing_destination = plan.absent(crossing)
+    plan.place(crossing, crossing_destination, (insert,), (1023,))
+    plan.place_new((insert, delete), True, (1, 1022))
+    plan.place_new((insert, delete), False, (1020, 1021))
+    for _ in range(40):
+        plan.place_new(rand.choice(INSERT_FIRST_DELETE_LAST + OTHER_SEQUENCES), rand.random() < 0.5)
+    plan.place(chain_vertices[2], plan.absent(chain_vertices[2]), (insert,))
+    plan.fill()
+    plan.finish(last=False)
+
+    # batch 2: the delete of that insert first, an insert-then-delete pair last
+    plan.start(64)
+    plan.take_vertex(crossing)
+    plan.place(crossing, crossing_destination, (delete,), (0,))
+    plan.place_new((insert, delete), False, (1, 63))
+    for _ in range(12):
+        plan.place_new(rand.choice(INSERT_FIRST_DELETE_LAST + OTHER_SEQUENCES), rand.random() < 0.5)
+    plan.fill()
+    plan.finish()
+
+    # batch 3 writes 400 blocks, and batches 4 and 5 leave no record in the ECO
+    # revision while its write responses may still be outstanding
+    plan.start(400)
+    plan.fill(applied_only=True)
+    plan.finish()
+
+    sequences = [rand.choice(INSERT_FIRST_DELETE_LAST) for _ in range(24)]
+    plan.start(sum(len(ops) for ops in sequences) + 2)
+    for ops in sequences:
+        plan.place_new(ops, rand.random() < 0.5)
+    plan.place(chain_vertices[3], plan.present(chain_vertices[3]), (insert, delete))
+    plan.finish()
+
+    # batch 5: 1,024 updates, cut, all in groups with insert first and delete last
+    sequences, left = [], 1024
+    while left >= 6:
+        sequences.append(rand.choice(INSERT_FIRST_DELETE_LAST))
+        left -= len(sequences[-1])
+    sequences += {2: [(1, 0)], 3: [(1, 1, 0)], 4: [(1, 0, 1, 0)], 5: [(1, 0), (1, 0, 0)]}.get(left, [])
+    plan.start(1024)
+    for ops in sequences:
+        plan.place_new(ops, rand.random() < 0.5)
+    plan.finish(last=False)
+
+    # batch 6: single updates; batch 7: one pair, the shortest batch without a record
+    plan.start(100)
+    plan.fill()
+    plan.finish()
+    plan.start(2)
+    plan.place_new((insert, delete), False, (0, 1))
+    plan.finish()
+    plan.expect()
+    return case
+
+
 def all_cases():
     return [
         case_workload(),
@@ -889,6 +1174,7 @@ def all_cases():
         case_split_entries(),
         case_split_held(),
         case_continuation(),
+        case_eco_cancel(),
     ]
 
 

@@ -68,6 +68,44 @@ class ModelTest(unittest.TestCase):
         self.assertEqual(eco[0].summary.encode(), 2 << 52)
         self.assertEqual(eco[0].reads, [])
 
+    def test_eco_rule_by_first_and_last_operation(self):
+        # ops, edge present before the batch, base (entries, counts), ECO (entries, counts)
+        # Counts are inserts, deletes and no-ops; the updates of a group without a record are removed.
+        rows = [
+            ((INSERT,),                        False, ([9], (1, 0, 0)),    ([9], (1, 0, 0))),
+            ((INSERT,),                        True,  ([9], (0, 0, 1)),    ([9], (0, 0, 1))),
+            ((DELETE,),                        False, ([], (0, 0, 1)),     ([], (0, 0, 1))),
+            ((DELETE,),                        True,  ([], (0, 1, 0)),     ([], (0, 1, 0))),
+            ((INSERT, DELETE),                 False, ([], (0, 0, 1)),     ([], (0, 0, 0))),
+            ((INSERT, DELETE),                 True,  ([], (0, 1, 0)),     ([9], (0, 0, 0))),
+            ((INSERT, DELETE, INSERT),         False, ([9], (1, 0, 0)),    ([9], (1, 0, 0))),
+            ((INSERT, DELETE, INSERT),         True,  ([9], (0, 0, 1)),    ([9], (0, 0, 1))),
+            ((DELETE, INSERT, DELETE),         False, ([], (0, 0, 1)),     ([], (0, 0, 1))),
+            ((DELETE, INSERT, DELETE),         True,  ([], (0, 1, 0)),     ([], (0, 1, 0))),
+            ((DELETE, INSERT),                 True,  ([9], (0, 0, 1)),    ([9], (0, 0, 1))),
+            ((INSERT, INSERT, DELETE, DELETE), True,  ([], (0, 1, 0)),     ([9], (0, 0, 0))),
+        ]
+        for ops, present, base, eco in rows:
+            records = [update_record(3, 9, op, last=position == len(ops) - 1) for position, op in enumerate(ops)]
+            memory = {home(3): block([9] if present else [])}
+            for revision, (entries, counts) in (("base", base), ("eco", eco)):
+                with self.subTest(ops=ops, present=present, revision=revision):
+                    engine, history = run(memory, records, eco=revision == "eco")
+                    summary = history[0].summary
+                    self.assertEqual(model.Block.from_words(engine.memory[home(3)]).entries, entries)
+                    self.assertEqual((summary.updates, summary.inserts, summary.deletes, summary.noops),
+                                     (len(ops), *counts))
+                    self.assertEqual(len(history[0].reads), 0 if counts == (0, 0, 0) else 1)
+
+    def test_eco_groups_end_at_the_batch_end(self):
+        # Batch 0 is cut at its 1,024th update, an insert of (3, 9), and batch 1 deletes it.
+        records = [update_record(vertex, 1, INSERT) for vertex in range(100, 1123)]
+        records += [update_record(3, 9, INSERT), update_record(3, 9, DELETE, last=True)]
+        engine, history = run({}, records, eco=True)
+        self.assertEqual((history[0].summary.cut, history[0].summary.inserts), (1, 1024))
+        self.assertEqual((history[1].summary.updates, history[1].summary.deletes), (1, 1))
+        self.assertEqual(model.Block.from_words(engine.memory[home(3)]).entries, [])
+
     def test_empty_block_is_passed_when_not_last(self):
         memory = {home(2): block([10, 20], 1), pool(1): block([], 2), pool(2): block([50])}
         engine, history = run(memory, [update_record(2, 30, INSERT, last=True)])
