@@ -45,7 +45,7 @@ FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/scripts/floorplan.tcl flow/scripts/macro_
 GLOBAL_INPUTS  = $(FLOW_COMMON) flow/scripts/io_place.tcl flow/scripts/global_place_post.tcl \
                   flow/scripts/spare_cells.tcl flow/scripts/scan_stitch.tcl
 PLACE_INPUTS   = $(FLOW_COMMON) flow/scripts/detail_place_post.tcl
-CTS_INPUTS     = $(FLOW_COMMON) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+CTS_INPUTS     = $(FLOW_COMMON) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/scan_order.tcl \
                   flow/scripts/cts_sram.tcl flow/scripts/cts_arrivals.tcl
 ROUTE_INPUTS   = $(FLOW_COMMON)
 ECO_INPUTS     = $(FLOW_COMMON) flow/scripts/eco.tcl flow/scripts/cts_arrivals.tcl

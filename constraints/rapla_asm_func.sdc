@@ -24,6 +24,14 @@ if { ![info exists ::env(FLOW_SCAN_FREE)] } {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# ---------------------------------------------------------------- design rules
+# The flow sets FLOW_MAX_FANOUT so that repair builds a tree for a wide net
+# from placement on. Routed, single drivers of 85 and 92 loads missed the
+# slew limit.
+if { [info exists ::env(FLOW_MAX_FANOUT)] } {
+  set_max_fanout $::env(FLOW_MAX_FANOUT) [current_design]
+}
+
 # ---------------------------------------------------------------- ports
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -18,6 +18,9 @@ export FLOW_SDC_FILE        = $(SDC_FILE)
 # paths; the mode SDCs hold them by case analysis everywhere else.
 export FLOW_SCAN_FREE       = 1
 
+# Fanout limit of repair, from placement on (read by the SDC)
+export FLOW_MAX_FANOUT      = 32
+
 # ---------------------------------------------------------------- macros
 MACRO_NAMES                 = fakeram_256x64 fakeram7_64x256 fakeram7_256x32
 MACRO_LEFS                  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)

@@ -146,6 +146,10 @@ proc rapla::relocate_leaves {reach group_limit} {
 
 rapla::relocate_leaves $leaf_reach $leaf_group
 
+# ---------------------------------------------------------------- scan order
+source flow/scripts/scan_order.tcl
+rapla::order_chains [expr { $rapla::core_chains + 1 }]
+
 # ---------------------------------------------------------------- SRAM clocks
 source flow/scripts/cts_sram.tcl
 rapla::report_arrivals "before repair"
@@ -160,6 +164,11 @@ rapla::report_hold_ends $::env(HOLD_SLACK_MARGIN)
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_timing_helper
+rapla::report_hold_cells "after repair"
+if { [rapla::separate_hold_branches] > 0 } {
+  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  rapla::report_hold_cells "after separate repair"
+}
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

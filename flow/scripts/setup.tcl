@@ -17,10 +17,15 @@ namespace eval rapla {
   variable channel_min 30.0
 
   # ---------------------------------------------------------------- bands
-  # Heights in um, counted from the core's south and north edges
+  # Heights in um: the AXI band's, and the least of the north band and of
+  # the gaps between run buffer rows (macro_place.tcl sizes the rest)
   variable axi_band     10.8
   variable north_band   32.0
   variable runbuf_gap    6.0
+
+  # Ring clock registers, fenced by the ring pins at this density
+  variable ring_registers {u_ring_station.* u_ring_reset.*}
+  variable ring_density   0.35
 
   # ---------------------------------------------------------------- scan
   variable core_chains  16
