@@ -1161,6 +1161,35 @@ module rapla_asm_tb;
     busy_check    = 1'b1;
     finish_case();
     u_ring.expect_register(REG_CONFIG, 32'd2);
+
+    run_ring_test_mode();
+  endtask
+
+  // In the scan capture setting (test_mode 1, scan_en 0) the ring reset bypasses its synchronizer.
+  // A read header driven with the release enters at the next edge, where the synchronized reset
+  // would still drop it, and reads the register that the reset cleared.
+  task automatic run_ring_test_mode();
+    test_mode = 1'b1;
+    u_ring.expect_register(REG_ID, ID_VALUE);
+    u_ring.write_register(REG_EDGE_LO, 32'hFFFF_FFC0);
+    u_ring.expect_register(REG_EDGE_LO, 32'hFFFF_FFC0);
+
+    ring_edge();
+    ring_rst_n = 1'b0;
+    repeat (RING_MIN - 1) ring_edge();
+    fork
+      begin
+        ring_edge();
+        ring_rst_n = 1'b1;
+      end
+      u_ring.drive_frame({2'b10, 6'd0, 16'd0, REG_EDGE_LO}, 32'd0);
+    join
+    u_ring.drive_idle();
+    u_ring.expect_frame({2'b11, 6'd63, 16'd0, REG_EDGE_LO}, 32'd0, "read entering with the test-mode ring reset release");
+    u_ring.expect_register(REG_CONFIG, 32'd0);
+
+    test_mode = 1'b0;
+    u_ring.expect_register(REG_ID, ID_VALUE);
   endtask
 
   // --------------------------------------------------------------------------
