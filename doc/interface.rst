@@ -382,8 +382,11 @@ A record is taken at a rising edge of ``clk`` with ``upd_valid`` and
 ``upd_ready`` high. Records are taken in order, and a record waits behind
 the one before it. ``upd_ready`` is high while the two-record input buffer
 has room. An update leaves the buffer when a run buffer can take its batch,
-which in the steady state is about half the time (the specification, section
-4.2). A free-block record leaves it when the free list has room.
+or earlier while the run former has room for it. Up to 20 updates of a batch
+(two in the input buffer and 18 in the run former) are therefore taken
+before a run buffer can take that batch. In the steady state a run buffer can
+take a batch about a third of the time (the specification, section 4.2). A
+free-block record leaves the input buffer when the free list has room.
 ``upd_ready`` is low while the core is in reset and after a core reset until
 the configuration has arrived (section 7.3).
 

@@ -14,7 +14,7 @@ the 256-bit memory port.
 Updates arrive on a 64-bit valid/ready stream at up to one per cycle, in
 batches of up to 1,024. The run former sorts each group of eight updates by
 source and destination and writes it as a run of eight into one of two run
-buffers. A merge tree of ``MERGE_WAYS`` leaves merges the runs in two passes
+buffers. A merge tree of ``MERGE_WAYS`` leaves merges the runs in three passes
 at one record per cycle, and the cancel unit reduces the records of each edge
 to one. The block merger reads the edge block of each touched vertex over
 the AXI4 read channel, applies the updates, splits full blocks with pointers
@@ -24,8 +24,8 @@ Configuration and counters are reached through a register ring clocked by
 ``ring_clk``.
 
 The block is one flat hardened level on ASAP7 with 13 SRAM macros. The
-requirements aim at about 50,000 placed cells. ``MERGE_WAYS`` is 12, the
-smallest value that sorts a batch in two passes (section 5.2). Two revisions
+requirements aim at about 50,000 placed cells. ``MERGE_WAYS`` is 8, so a
+batch is sorted in three passes (sections 4.1 and 5.2). Two revisions
 are delivered, the base and the ECO revision, which differ in one rule of the
 cancel unit (section 2.2 and section 12).
 
@@ -536,7 +536,8 @@ each run at any ``MERGE_WAYS`` and in any pass, and any leaf can read any
 run.
 
 Two passes suffice when ``MERGE_WAYS`` squared is at least 128, which holds
-from 12 ways up. This table gives the pass count for the accepted range.
+from 12 ways up. This table gives the pass count for the accepted range of 8
+to 16 ways. The shipped build has 8 ways and three passes.
 
 .. list-table::
    :header-rows: 1
@@ -568,16 +569,26 @@ from 12 ways up. This table gives the pass count for the accepted range.
      - 3,072
      - 3,000
 
-The sort path unit bench measures exactly 2,048 root cycles per full batch
-at 16 and at 12 ways, and 3,072 at 8 ways. With three passes the buffers swap
-roles at each pass, and the ingress takes the next batch only during the
-final pass.
+At 8 ways pass 1 merges the 128 runs of a full batch in 16 groups of eight
+into runs of 64. Pass 2 merges these in two groups into two runs of 512, and
+pass 3 merges the two into the cancel unit. The sort path unit bench
+(``tests/unit/run_sort_path.sh 8``) measures 3,072 root cycles per full
+batch.
+
+With three passes the run buffers swap roles at every pass. Pass 1 of an even
+batch reads buffer A and writes B, pass 2 reads B and writes A, and pass 3
+streams A through the cancel unit. An odd batch swaps A and B. Batch k+1
+therefore goes into the buffer that pass 2 of batch k has read, and the run
+former writes it only once every leaf has left pass 2 of batch k. Before that
+point the input buffer and the run former take up to 20 updates of batch k+1
+and hold them.
 
 4.2 Steady state
 ----------------
 
-At 12 and 16 ways the schedule repeats after 2,048 cycles. The tree is busy
-in each cycle, and the run buffers alternate as this table shows.
+At 8 ways the schedule repeats after 3,072 cycles. The tree is busy in each
+cycle, and the run buffers change roles as this table shows for an even
+batch k.
 
 .. list-table::
    :header-rows: 1
@@ -592,23 +603,29 @@ in each cycle, and the run buffers alternate as this table shows.
      - pass 1 of batch k
      - read by the leaves
      - written from the root
-     - takes pointers only
+     - takes pointers, holds up to 20 updates of batch k+1
    * - 1,024 to 2,047
-     - pass 2 of batch k, into the cancel unit
-     - written with batch k+1
+     - pass 2 of batch k
+     - written from the root
      - read by the leaves
+     - takes pointers, holds up to 20 updates of batch k+1
+   * - 2,048 to 3,071
+     - pass 3 of batch k, into the cancel unit
+     - read by the leaves
+     - written with batch k+1
      - takes batch k+1
 
-The ingress is ready for updates while a run buffer can take the batch, so
-the host sees one update per two cycles on average, in bursts of up to one
-per cycle. Records of the next group, pass or batch follow the current ones
-without a gap at the root, because each record carries a tag that orders it
-ahead of its key (section 4.3). A leaf never reads a run position that the
-previous pass has not yet written. The first records that a pass needs were
-written at least 128 cycles before it starts.
+The ingress takes updates while a run buffer can take their batch, and up to
+20 more before that. The host thus sees one update per three cycles on
+average, in bursts of up to one per cycle. Records of the next group, pass or
+batch follow the current ones without a gap at the root, because each record
+carries a tag that orders it ahead of its key (section 4.3). A leaf never
+reads a run position that the previous pass has not yet written. In a full
+batch the first records that a pass needs were written at least 500 cycles
+before it starts.
 
 The steady state holds only while the host delivers batch k+1 at one update
-per cycle during pass 2 of batch k, and while the block path takes one
+per cycle during pass 3 of batch k, and while the block path takes one
 record per cycle from the cancel unit. Each bank sees on average one read
 and at most one write every four cycles, and the leaf queues of four absorb
 bank conflicts.
@@ -617,15 +634,15 @@ bank conflicts.
 --------------------
 
 Every record in the tree carries a tag of batch number modulo 8, pass and
-group, which is compared ahead of the 56-bit key. The tag has 7 bits at 16
-ways (3 batch, 1 pass, 3 group) and 8 bits at 12 ways, where pass 1 has 11
-groups (3 batch, 1 pass, 4 group). The batch field wraps. A tag is before
-another when the other's batch field exceeds its own by 1 to 3 modulo 8, or
-when the batch fields are equal and its pass and group are lower. This order
-is correct while the batch fields of all live tags differ by at most three.
-A leaf can run at most three batches ahead of the oldest record in the tree,
-because the run former needs both run buffers released first. The bound is
-argued and not checked (section 15).
+group, which is compared ahead of the 56-bit key. At 8 ways the tag has 9
+bits (3 batch, 2 pass, 4 group). Pass 1 has up to 16 groups of 64 records,
+pass 2 up to two groups of 512, and pass 3 one group. The batch field wraps.
+A tag is before another when the other's batch field exceeds its own by 1 to
+3 modulo 8, or when the batch fields are equal and its pass and group are
+lower. This order is correct while the batch fields of all live tags differ
+by at most three. A leaf can run at most three batches ahead of the oldest
+record in the tree, because the run former needs both run buffers released
+first. The bound is argued and not checked (section 15).
 
 Each stream of the tree has an open tag, and every record with an earlier
 tag has already entered that stream's queue. A leaf's open tag is the tag of
@@ -639,7 +656,8 @@ empty only if the popped tag is before the empty child's open tag.
 Each run buffer has a fill state of an owner (batch and reader pass) and a
 written prefix count. A leaf reads a position only when the owner matches its
 segment and the position is below the written count. The run former fills a
-buffer once every leaf has moved past the previous reader pass.
+buffer once every leaf has moved past the previous reader pass, which at 8
+ways is pass 2 of the batch before.
 
 Each bank has an arbiter. Among the leaves that want the bank, the leaf with
 the lowest count of queued and in-flight records wins, and ties go to the
@@ -735,7 +753,7 @@ order. This table gives the two phases.
      - 3,081
      - 3,287 (base revision)
    * - Figure
-     - ``cycles_per_kupdate``, limit 2,000
+     - ``cycles_per_kupdate``, limit 3,000
      - ``chain_cycles_per_kupdate``, no limit
 
 In phase 1 no batch is cut, every update is applied, no update is a no-op,
@@ -746,15 +764,17 @@ new memory image and newly committed bases.
 Each figure is the number of cycles from the first accepted update of batch
 2 to the first accepted update of batch 10, times 1,000, divided by 8,192.
 In phase 2 the batches are counted from the core reset. The steady state of
-section 4.2 gives 8 x 2,048 cycles over 8,192 updates, which is 2,000 and
+section 4.2 gives 8 x 3,072 cycles over 8,192 updates, which is 3,000 and
 equal to the limit. The schedule has no slack. Each chain read in batches 1
 to 8 adds about 110 cycles, or about 13 to the figure, because rule H2
-passes the delay of a summary on to the host (section 4.7).
+passes the delay of a summary on to the host (sections 4.5 and 4.7).
 
 4.5 Measured throughput
 -----------------------
 
-The top-level testbench gives the figures in this table.
+The workload run of the top-level testbench gives the figures in this table.
+They come from run fn8, the sign-off function checks with the RTL at 8 ways,
+in which all twelve bench runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -765,21 +785,100 @@ The top-level testbench gives the figures in this table.
      - Limit
      - Status
    * - ``cycles_per_kupdate``
-     - 2,013.4
-     - 2,000
+     - 3,013.428
+     - 3,000
      - missed, open
    * - ``chain_cycles_per_kupdate``
-     - 2,205.4
+     - 3,205.444
      - none
      - recorded
 
-Phase 1 misses its limit by 13.4. Seven of the eight batch intervals in its
-window are 2,048 cycles, and the window is 16,494 cycles instead of 16,384.
-The one chain read of the phase, in batch 8, delays the summary of batch 8
-by about 106 cycles. Rule H2 holds the first update of batch 10 until that
-summary is taken, so the delay enters the figure. The miss follows from the
-cost of a chain step (section 4.7) on a schedule without slack. No change
-that removes it has been made, and the miss is open.
+Phase 1 misses its limit by 13.4. In every batch of the phase the first
+update of batch k+2 is taken exactly one cycle after the summary of batch k,
+so rule H2 binds throughout and holds the host for 2,031 cycles in all. The
+summaries follow each other 3,072 cycles apart, except that the summary of
+batch 8 is about 106 to 110 cycles late. Both ends of the window are thus set
+by H2, the first update of batch 2 at summary 0 plus one cycle and that of
+batch 10 at summary 8 plus one cycle. The figure is the time from summary 0
+to summary 8, and any delay in the block path of batches 1 to 8 adds to it
+cycle for cycle.
+
+The ingress does not set the end of the window. After summary 8 it takes 20
+updates of batch 10 and then drops ``upd_ready``. Two of them wait in the
+input buffer and 18 in the run former (2 in its queue, 8 in the sort array
+and 8 in the output group). The run buffer for batch 10 is free only about
+1,780 cycles later, once every leaf has left pass 2 of batch 9 (run
+rate-trace).
+
+The delay comes from the one chain read of the phase, in batch 8. A traced
+run of the same RTL (run rate-trace) shows that the tree is not slowed, since
+every final pass of phase 1 ends exactly 3,072 cycles after the one before,
+that of batch 8 included. This table gives the steps of the chain read in
+that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycle
+   * - Staging entry of the home block allocated
+     - 27,172
+   * - Home block in read staging
+     - 27,280
+   * - Home block loaded by the merger
+     - 27,283
+   * - ``advance_chain`` asserted
+     - 27,286
+   * - Chain read address accepted
+     - 27,289
+   * - Chain block in read staging
+     - 27,392
+   * - ``chain_go`` asserted
+     - 27,394
+
+The merger spends 108 cycles in ``chain_wait``. It applies one update per
+cycle and the root delivers one per cycle, so after the wait it stays about
+114 cycles behind the root until the batch ends, and the staging entries in
+use rise from 29 to 57. The batch-end token leaves the merger 227 cycles
+after the root has finished the batch, against 117 cycles for a batch without
+stalls, and the summary of batch 8 is 110 cycles late. That is 110 x 1,000 /
+8,192 = 13.4 on the figure. The schedule has no slack, and the two splits of
+batch 7 alone made its token 4 cycles late.
+
+The changes in this table were considered. None of them has been made, and
+the miss is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Change
+     - Result
+     - Decision
+   * - Chain read issued as soon as the header of the home block is in read
+       staging (run rate-early, in a copy of the RTL)
+     - All twelve bench runs pass, and the figure is 3,013.184. Only 2
+       cycles are gained, because the merger loads the home block 3 cycles
+       after it arrives.
+     - not taken, about 300 to 400 cells for 0.24 on the figure
+   * - Summary offered before the token has left the merger
+     - The interface specification, section 3.3, offers a summary only once
+       the token has left the merger and all writes of the batch are
+       answered.
+     - excluded
+   * - Block merger faster than one update per cycle
+     - Not tried. It could meet the limit.
+     - not made at the RTL freeze
+   * - Later vertices allowed to pass a chain wait
+     - Not tried. It could meet the limit, but it changes the order in which
+       splits take pointers, so the memory image no longer matches the
+       reference model.
+     - not made at the RTL freeze
+   * - Runs of 16 from the run former, which sort a batch in two passes at 8
+       ways
+     - Not tried. It could meet the limit.
+     - not made at the RTL freeze
 
 4.6 Block path rate
 -------------------
@@ -792,14 +891,14 @@ each staging macro sees two accesses per vertex, one write and one read, so
 it is busy half the time.
 
 The block path unit bench runs 256 vertices of four updates per batch, with
-batches 2,048 cycles apart and a memory latency of 100 cycles. Over 10
-batches ``cnl_ready`` is never low, and at most 30 entries are in use at
-once.
+batches 2,048 cycles apart, closer than the 3,072 of the schedule at 8 ways,
+and a memory latency of 100 cycles. Over 10 batches ``cnl_ready`` is never
+low, and at most 30 entries are in use at once.
 
 Batches that touch one vertex per update are bound by the read channel, which
 carries one 64-byte block per two cycles. The final pass then lasts about
 2,048 cycles plus the memory latency L instead of 1,024, and a batch takes
-about 1,024 + 2,048 + L cycles, or about 3.1 cycles per update at L = 100.
+about 2,048 + 2,048 + L cycles, or about 4.1 cycles per update at L = 100.
 The staging macros are fully busy in this case. The barrier still falls
 inside pass 1 of the next batch. This figure is an estimate, and no run
 measures it.
@@ -811,19 +910,22 @@ A chain read can start only when the merger has loaded the block before it,
 and the merger takes entries in order, so it waits for the chain block. The
 wait is one memory round trip, about L + 6 cycles for the address, the two
 beats and the staging write and read, less the updates that the loaded block
-takes meanwhile. That is about 100 cycles at L = 100. A late read response to
-the oldest entry holds the merger in the same way.
+takes meanwhile. That is about 100 cycles at L = 100, and the chain read of
+the workload's phase 1 waits 108 cycles (run rate-trace, section 4.5). A late
+read response to the oldest entry holds the merger in the same way.
 
 Free staging entries let the tree go on during such a wait. An entry lives
 for about L + 6 cycles plus its updates, so at four updates per vertex and L
 = 100 about 28 entries are in use (30 at the peak in the block path unit
-bench). At least 34 entries stay spare, and they hold about 136 cycles of
-tree output at one vertex per four cycles. The summary of the batch is still
-late by the wait, and rule H2 holds the first update of the batch after the
-next until that summary is taken. Each chain read in the measured window
-therefore costs its round trip in the figure even when the tree does not
-stall. Each further chain step in the same final pass also stalls the root
-once the spare entries are full.
+bench). During a wait the entries fill at one vertex per four cycles. The
+merger runs no faster than the root, so it does not catch up afterwards, and
+the entries stay filled until the batch ends. In batch 8 of the workload's
+phase 1 the entries in use rise from 29 to 57 of 64 (run rate-trace), so a
+second chain step in the same final pass would stall the root. The summary
+of the batch is late by the wait, and rule H2 holds the first update of the
+batch after the next until that summary is taken. Each chain read in the
+measured window therefore costs its round trip in the figure even when the
+tree does not stall.
 
 5 Size
 ======
@@ -892,68 +994,161 @@ removed to reach a size.
 5.2 Choice of ``MERGE_WAYS``
 ----------------------------
 
-``MERGE_WAYS`` is 12. The requirements accept 8 to 16 ways. Of these, 8
-ways would come nearest to 50,000 placed cells, but a batch then needs three
-passes, 3,072 cycles per full batch or 3,000 per 1,000 updates as section
-4.1 gives, which misses the limit of 2,000. 12 is the smallest value with
-two passes. At 12 ways the synthesis of the placement run place-369650c
-gives 74,082 cells (section 5.3).
+``MERGE_WAYS`` is 8. The requirements accept 8 to 16 ways and ask for the
+value whose placed count comes nearest 50,000. Even 8 ways places about
+63,000 cells (section 5.3), so 8 is that value. A batch then takes three
+passes, 3,072 cycles per full batch or 3,000 per 1,000 updates (section
+4.1). An earlier build used 12 ways, the smallest value with two passes, for
+a rate of 2,000. At 12 ways run route-f0ecbbc synthesized 73,465 cells and
+placed 85,905.
 
 5.3 Measured size
 -----------------
 
-The measured figures come from the first synthesis (run trial16) and from
-the placement run place-369650c, both recorded in runs/. This table holds
-them.
+Synthesis and placement of run route-29e5cc9 give the counts of this table
+by class. Synthesis maps to ``DFFHQNx1`` with ``Q`` taken through an
+inverter where needed, and the buffers of the mapping are removed ahead of
+global placement. The flow swaps every flip-flop for ``SDFHx1`` after
+synthesis, adds the spare cells, and copies each clock gate until no copy
+gates more than 32 registers (section 7.3).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 22 32
+   :widths: 40 20 20 20
+
+   * - Class
+     - Synthesis
+     - Placement
+     - Clock tree
+   * - Flip-flops
+     - 12,994
+     - 13,096
+     - 13,096
+   * - Clock gates
+     - 145
+     - 497
+     - 497
+   * - Buffers
+     - 5,893
+     - 11,896 (with inverters)
+     - 11,893 (with inverters)
+   * - Inverters
+     - 6,789
+     - in the row above
+     - in the row above
+   * - Other logic and ties
+     - 36,697
+     - 37,251
+     - 37,251
+   * - Clock tree and hold cells
+     - none
+     - none
+     - 6,414
+   * - Standard cells
+     - 62,518
+     - 62,740
+     - 69,151
+   * - Tap and end cells
+     - none
+     - 4,840
+     - 4,840
+
+The mapping's buffers are 9% of the synthesized cells and go before
+placement, and one trial of area-oriented mapping (run trial-area8) gave
+65,052 cells and only 26 um^2 less area, so it was not taken. The
+synthesis of each unit, mapped alone, gives the figures of this table (the
+unit report of synthesis, run route-29e5cc9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Cells
+     - Area (um^2)
+   * - Sort path
+     - 38,936
+     - 5,010.0
+   * - of which the merge tree
+     - 25,843
+     - 3,260.0
+   * - of which the run former
+     - 5,808
+     - 775.2
+   * - of which the two run buffer ports
+     - 5,098
+     - 669.0
+   * - of which the cancel unit and pass control
+     - 2,176
+     - 312.2
+   * - Block path
+     - 27,579
+     - 3,630.0
+   * - of which the block merger
+     - 13,576
+     - 1,690.0
+   * - of which the AXI engines and staging control
+     - 9,204
+     - 1,303.7
+   * - of which the parker, free list control and summary
+     - 3,952
+     - 529.4
+   * - Ring station
+     - 1,900
+     - 266.5
+   * - Core configuration
+     - 1,170
+     - 154.4
+   * - Ingress
+     - 833
+     - 106.2
+
+The floorplan takes 9,317.1 um^2 of cells and 12,193.4 um^2 of macros.
+This table compares the estimate with the builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
 
    * - Item
      - Estimate
-     - Trial, 16 ways
-     - place-369650c, 12 ways
-   * - ``MERGE_WAYS``
-     - 16
-     - 16
-     - 12
+     - route-f0ecbbc, 12 ways
+     - route-29e5cc9, 8 ways
    * - Synthesized cells
      - 37,000
-     - 83,737
-     - 74,082
-   * - Flip-flops and clock gates
-     - about 14,000 flip-flops
-     - not reported
-     - 14,804 flip-flops and 173 clock gates (run place-e89693a, same RTL of the sort path)
+     - 73,465
+     - 62,531
    * - Placed cells
      - 50,000
-     - not placed
-     - 73,199, besides 5,079 taps and end caps
+     - 85,905 (routed)
+     - 62,740 (placement), 69,151 (clock tree)
    * - Core outline
      - 100 x 400 um
-     - not placed
-     - 107.46 x 429.84 um (die 107.46 x 432.00 um)
+     - 107.298 x 429.300 um
+     - 103.734 x 415.260 um
+   * - Die outline
+     - \-
+     - 107.298 x 431.460 um, 46,295 um^2
+     - 103.734 x 417.420 um, 43,301 um^2
    * - Utilization at the first floorplan
      - 50%
-     - not placed
-     - 50%
-   * - SLVT share of cells
-     - at most 25%
-     - not placed
-     - 1 of 73,199 cells
+     - 49.9%
+     - 49.9%
 
 5.4 RTL freeze
 --------------
 
-The RTL is frozen at commit 369650c. Synthesized with the flow of commit
-8122012 (run route-8122012), it gives 73,478 cells and 14,800 flip-flops at
-``MERGE_WAYS`` 12. The core is 107.298 x 429.300 um and the die 107.298 x
-431.460 um, 46,295 um^2, with cells and macros filling 49.9% of the core at
-the floorplan. A later RTL change needs a reason from a report, a review or
-a failing test, and the port traces of the twelve runs are compared with
-those of the frozen RTL (section 11.3). Continuous integration runs
-sign-off's coverage and mutation checks with the other function checks.
+The RTL is frozen at commit 530ecf2, which is the RTL of commit 369650c
+with ``MERGE_WAYS`` set to 8. Synthesized with the flow of commit 29e5cc9
+(run route-29e5cc9), it gives 62,531 cells and 12,994 flip-flops. The core
+is 103.734 x 415.260 um and the die 103.734 x 417.420 um, 43,301 um^2,
+within the outline goal of 45,000 um^2, with cells and macros filling 49.9%
+of the core at the floorplan. The floorplan check holds the 4:1 outline and
+the 50% utilization. A later RTL change needs a reason from a report, a
+review or a failing test, and the port traces of the twelve runs are
+compared with those of the frozen RTL (section 11.3 and the trace record).
+Continuous integration runs sign-off's coverage and mutation checks with
+the other function checks.
 
 6 Floorplan
 ===========
@@ -996,41 +1191,79 @@ um^2 with the macros, before scan, against the 20,193 um^2 of this table. At
 12 ways the synthesis gives 21,725 um^2, and the core comes out 107.46 by
 429.84 um (run place-369650c); with the register arrays mapped one word to
 a register it gives 21,655 um^2 and a core of 107.298 by 429.300 um (run
-route-8122012).
+route-8122012). At 8 ways it gives 21,510.5 um^2, 9,317.1 of them cells,
+and the core comes out 103.734 by 415.260 um (run route-29e5cc9).
 
 6.2 Bands
 ---------
 
-The regions follow the data flow from north to south. This table places
-them, measured from the south edge of the core, for a core 400 um tall.
+The regions follow the data flow from north to south. The floorplan sizes
+them from the synthesized area of the units that each one holds (section
+5.3), so that the logic of every band has the same density over the band's
+free area, the area not taken by macros and their halos. Each band has a
+least height, which this table gives with the units.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 26 44 30
+
+   * - Band
+     - Units
+     - Least height
+   * - North
+     - Ingress, run former, ring station, core configuration, summary
+     - 32 um
+   * - Run buffers
+     - Merge tree and both run buffer ports, among four rows of run buffer
+       banks (bank i of A on the west edge, bank i of B on the east edge,
+       bank 0 to the south)
+     - four rows of 42.0 um with 6 um between them
+   * - Merge
+     - Cancel unit, pass control, parker
+     - the free list macro with its halos (50 um)
+   * - Staging
+     - Block merger, AXI engines and staging control, free list control,
+       between read staging (lo and hi) on the west edge and write staging
+       on the east edge, with the two macros of each side apart
+     - the macros with 4 um between them
+   * - AXI
+     - AXI port registers by the south pins
+     - 10.8 um
+
+In run route-29e5cc9 the common density is 0.377, and the bands come out as
+this table gives, measured from the south edge of the core. The run buffer
+band and the merge band are held at their least heights.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
 
    * - Band (um)
-     - Contents
-   * - 368 to 400
-     - North pins, ingress, run former, ring station, summary.
-   * - 182 to 368
-     - Four rows of run buffer banks, each with bank i of A on the west edge
-       and bank i of B on the east edge, bank 0 nearest the merge tree. The
-       read, write and address buses run in the channel between them. Rows
-       are 42.0 um tall with 6 um between them.
-   * - 104 to 182
-     - Merge tree as one compact block with its root at the south side,
-       cancel unit, merger control, free list against the east edge.
-   * - 11 to 104
-     - Read staging (lo and hi) stacked on the west edge, write staging
-       stacked on the east edge, block merger datapath in the channel.
-   * - 0 to 11
-     - AXI engines and port registers by the south pins.
+     - Band
+     - Logic (um^2)
+   * - 380.01 to 415.26
+     - North
+     - 1,424.4
+   * - 194.01 to 380.01
+     - Run buffers
+     - 3,929.0
+   * - 144.01 to 194.01
+     - Merge, free list on the east edge
+     - 719.5
+   * - 11.88 to 144.01
+     - Staging, 38.46 um between the macros of a side
+     - 3,100.6
+   * - 0 to 11.88
+     - AXI
+     - (with staging)
 
-The tree is placed as one block at the south end of the run buffers rather
-than spread along them. Any leaf reads any bank, so nothing ties a leaf to
-a row, and the node loops stay within about 60 um (section 11.3). The bank
-read data, which is outside the loops, is registered once on its way to the
-leaves.
+The placer keeps the merge tree among the run buffer rows. Any leaf reads
+any bank, so nothing ties a leaf to a row, and the node loops stay within
+about 60 um (section 11.3). The bank read data, which is outside the loops,
+is registered once on its way to the leaves. The merge band holds little
+logic for its height, which the free list macro sets. In trial fp2, which
+moves the free list macro between the write staging macros, the merge band
+is 19.7 um tall (section 15).
 
 6.3 Macros
 ----------
@@ -1044,7 +1277,12 @@ carries a halo of 2 um.
 
 Read staging sits on the west edge beside the read channel pins, and write
 staging on the east edge beside the write channel pins. Facing macros keep a
-channel of at least 30 um between them. This table gives the channels.
+channel of at least 30 um between them. Macros stacked on one edge never
+abut: with the staging macros abutted, the router left two M4 spacing
+violations between the top edge of the lower macro and the wire of the
+upper macro's first pin in runs route-8122012 and route-f0ecbbc. Each macro
+origin lies on the M4 track grid, which puts every pin on a track. This
+table gives the channels of run route-29e5cc9.
 
 .. list-table::
    :header-rows: 1
@@ -1055,10 +1293,10 @@ channel of at least 30 um between them. This table gives the channels.
      - Channel (um)
    * - Run buffer bank row
      - 16.72 + 16.72
-     - 66.6
+     - 70.3
    * - Staging row
      - 33.25 + 33.25
-     - 33.5
+     - 37.2
    * - Free list
      - 8.36
      - against the east edge
@@ -1478,10 +1716,10 @@ register from the mean arrival, up to 55 ps, comes out of these figures.
 
 Three loops must close in one cycle at the slow corner, and the tree may not
 gain a stage. A record must leave the root at most 7 cycles after its leaf's
-SRAM read when no other record competes. With 12 or 16 leaves there are four
-node levels. The sort path unit bench measures 7 cycles from the SRAM read to
-the root at 16 and at 12 ways, and 6 at 8 ways, so the limit holds with no
-cycle to spare. The plan had estimated six cycles.
+SRAM read when no other record competes. With 8 leaves there are three node
+levels. The sort path unit bench (``tests/unit/run_sort_path.sh 8``)
+measures 6 cycles from the bank read to the root in each pass, so the limit
+holds with one cycle to spare. The plan had estimated six cycles.
 
 A merge node holds a two-entry output queue. In one cycle it compares the
 heads of its two children, pops the winner and pushes it. The loop runs from
@@ -1762,26 +2000,42 @@ These weaknesses are known and not resolved.
    reset had acted. The tag-spread bound of section 4.3, that the batch
    fields of live tags differ by at most three, is argued and not proven,
    and is now unchecked.
-#. Each chain step costs the merger a memory round trip (section 4.7), and
-   rule H2 passes it on to the host. This is why the throughput figure
-   misses its limit (section 4.5).
+#. The throughput figure misses its limit, with 3,013.4 against 3,000 (run
+   fn8, section 4.5). The schedule at 8 ways has no slack. Each chain step
+   costs the merger a memory round trip (section 4.7), and rule H2 passes
+   the late summary on to the host. After a chain wait the staging entries
+   stay nearly full until the batch ends (57 of 64 in run rate-trace), so a
+   second chain step in the same final pass would also stall the root.
 #. The core takes a new configuration only while both paths are idle. A
    commit under continuous traffic waits for a pause in the traffic.
 #. The staging model checks a barrier that counts tokens. The RTL keeps one
    flag and holds the token at the merger, and that form is not
    model-checked.
-#. One mutant of the mutation check survives: in a merge-tree leaf, the
-   term ``~group_follows`` of the final-pass advance stuck at 1. The term
-   is redundant, since in the final pass no further group of the same pass
-   can follow (the next group would start at position 1,152 or later of a
-   batch of at most 1,024 records), and no run changes a port with the
-   mutant on. It is listed rather than removed from the design.
+#. At 8 ways the mutation check left two survivors in run fn8. The first,
+   ``rst_n`` of the ring reset synchronizer stuck at 0 in the test-mode
+   term ``~rst_n``, holds the ring station in reset whenever ``test_mode``
+   is 1. The ring run of the testbench now ends with a ring reset in the
+   capture setting of section 9.1, where a read that enters at the first
+   edge after the release must be answered, and that run fails with the
+   mutant. The second, ``pass[1]`` stuck at 0 at the adder of
+   ``follow_pass`` in leaf ``u_sort_path.u_tree.leaf[12]``, changes no
+   port. The pass register never holds 3 once a reset has acted, and in
+   pass 2, the final pass, the adder is not used. The proof
+   tests/formal/leaf_follow_pass.sby keeps the leaf and its mutant equal in
+   every register and output, from any common start with a reset in the
+   first cycle and from a start of zeros. The mutation check does not
+   finish its own proof on the whole block in time, so this mutant still
+   survives when it is drawn (run mutants/check). It is listed rather than
+   removed from the design. The mutant of the first kind in the core reset
+   synchronizer (``u_core_reset``) would survive if drawn, since no run
+   applies a core reset while ``test_mode`` is 1.
 #. The merge tree is not held in its band by the floorplan. The placer
    puts it among the run buffer rows, and the band below them stays
    nearly empty. Timing is met there, but the node loops are not bounded
    to 60 um by construction.
-#. The block holds about 74,000 cells against the 50,000 of the
-   requirements (section 5.3).
+#. At 12 ways the block held about 74,000 cells against the 50,000 of the
+   requirements (run place-369650c, section 5.3). The shipped build has 8
+   ways, and its size is given in section 5.
 #. The four-state reset check (section 9.2) does not catch every lost
    reset. With each of the 170 reset assignments of the RTL removed in turn,
    44 copies still passed, since Icarus Verilog takes the else branch of an
