@@ -11,6 +11,20 @@ from pathlib import Path
 
 DOMAINS = {"c": "clk", "r": "ring_clk"}
 
+# Transfers counted per run, as cycles in which all listed ports are high
+TRANSFERS = {
+    "updates":         ("c", ("upd_valid", "upd_ready")),
+    "credits":         ("c", ("upd_credit",)),
+    "summaries":       ("c", ("sts_valid", "sts_ready")),
+    "read addresses":  ("c", ("axi_arvalid", "axi_arready")),
+    "read beats":      ("c", ("axi_rvalid", "axi_rready")),
+    "write addresses": ("c", ("axi_awvalid", "axi_awready")),
+    "write beats":     ("c", ("axi_wvalid", "axi_wready")),
+    "write responses": ("c", ("axi_bvalid", "axi_bready")),
+    "ring frames in":  ("r", ("ring_in_valid",)),
+    "ring frames out": ("r", ("ring_out_valid",)),
+}
+
 
 def open_trace(path):
     return gzip.open(path, "rt") if path.suffix == ".gz" else open(path)
@@ -50,6 +64,35 @@ def digest(path):
             if len(fields) == 4 and fields[1] == "end":
                 cycles = (int(fields[2]), int(fields[3]))
     return (*cycles, hasher.hexdigest())
+
+
+def transfers(path):
+    """Transfers of each kind in TRANSFERS, and the clk and ring_clk cycles of the run."""
+    state, counts, since = {}, dict.fromkeys(TRANSFERS, 0), {"c": None, "r": None}
+
+    def close(domain, cycle):
+        if since[domain] is not None:
+            for name, (where, ports) in TRANSFERS.items():
+                if where == domain and all(int(state.get(port, "0"), 16) == 1 for port in ports):
+                    counts[name] += cycle - since[domain]
+        since[domain] = cycle
+
+    for _, domain, cycle, changes in samples(path):
+        if domain == "end":
+            if cycle is None:
+                raise ValueError(f"{path}: no end line")
+            close("c", cycle[0])
+            close("r", cycle[1])
+            return {**counts, "clk cycles": cycle[0], "ring_clk cycles": cycle[1]}
+        close(domain, cycle)
+        state.update(changes)
+
+
+def transfer_changes(first, second):
+    """Lines naming each count that differs between two traces."""
+    counts = (transfers(first), transfers(second))
+    return [f"{name} {counts[0][name]} -> {counts[1][name]} ({counts[1][name] - counts[0][name]:+d})"
+            for name in counts[0] if counts[0][name] != counts[1][name]]
 
 
 def traces(folder):
@@ -98,6 +141,9 @@ def main():
                                                  "clk and ring_clk cycles and SHA-256 of each trace in one folder.")
     parser.add_argument("first", help="folder of traces")
     parser.add_argument("second", nargs="?", help="folder of traces to compare with")
+    parser.add_argument("--counts", action="store_true",
+                        help="also list, for each run that differs, the counts of updates, summaries, "
+                             "AXI and ring transfers and cycles that differ")
     arguments = parser.parse_args()
 
     if arguments.second is None:
@@ -114,6 +160,9 @@ def main():
         if found:
             print(f"{name}: differs at {found}")
             differences += 1
+            if arguments.counts:
+                for line in transfer_changes(names[0][name], names[1][name]) or ["no count differs"]:
+                    print(f"    {line}")
         else:
             print(f"{name}: same")
     if not names[0] and not names[1]:
