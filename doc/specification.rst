@@ -1399,17 +1399,46 @@ slow and fast corners, and that the slew at every clock pin stays within the
 
 The SRAM clock pins are joined to the tree after the register tree is built.
 They may be clocked early by design, which gives the SRAM inputs their hold
-margin without hold buffers (section 11.1). The ``ring_clk`` tree is small
-and local to the ring station in the north band. A clock buffer whose sinks
-lie more than 60 um from it has them regrouped, each group with a buffer at
-its centre, before the tree is repaired. In run route-f0ecbbc, routed,
-sign-off measured a mean register arrival of 438.1 ps at SS and 286.8 ps at
-FF, port registers within 45.3 ps of the mean at SS and a register skew of
-124.6 ps; the plan's 30 ps is missed at the south port registers (+47.7 ps
-at SS by the project's arrival report after the tree), and one clock pin
-exceeds the 60 ps slew limit (64.8 ps at TT at
-``u_ring_station.ring_out_valid``, which the resizer's long-wire repair
-clocks through a buffer 74 um away).
+margin without hold buffers (section 11.1). The ring registers are fenced
+under the ring pins during global placement, so the ``ring_clk`` tree stays
+small and local to the ring station in the north band. A clock buffer whose
+sinks lie more than 60 um from it has them regrouped, each group with a
+buffer at its centre, before the tree is repaired.
+
+The trunk is the tree builder's own. The resizer's long-wire repair puts two
+repeaters between the ``clk`` pin and the root at the middle of the strip,
+and the tree below has four balanced levels of ``BUFx24`` down to the
+leaves. This table gives the arrivals of run route-29e5cc9 after the tree
+(the project's arrival report, placement parasitics) beside those of run
+route-f0ecbbc at 12 ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - route-f0ecbbc
+     - route-29e5cc9
+   * - Mean register arrival, SS
+     - 468.2 ps
+     - 459.6 ps
+   * - Mean register arrival, FF
+     - 304.1 ps
+     - 297.8 ps
+   * - Registers from the mean, SS
+     - not reported
+     - -37.1 to +37.8 ps
+   * - Port registers from the mean, SS
+     - -21.7 to +47.7 ps
+     - -15.7 to +17.5 ps
+   * - Port registers from the mean, FF
+     - -21.4 to +27.3 ps
+     - -10.4 to +18.1 ps
+   * - Clock gates ahead of the register mean, SS
+     - about 120 ps
+     - 81.2 ps
+
+SIGNOFF_CLOCKS
 
 7.3 Clock gating
 ----------------
@@ -1417,6 +1446,11 @@ clocks through a buffer 74 um away).
 Synthesis places integrated clock gates (``ICGx*_ASAP7_75t_L``) on groups of
 at least eight registers with a common enable. The test enable (``SE``) of
 each gate is driven by ``scan_en``, and all gated registers shift in scan.
+A gate is clocked ahead of its registers by its own delay and that of the
+tree under it, and its enable path loses as much. After global placement
+each gate is therefore copied until no copy gates more than 32 registers,
+which lie together, and each copy stands at the centre of its registers.
+In run route-29e5cc9 the 145 gates of synthesis became 497.
 
 7.4 Crossings
 -------------
@@ -1547,12 +1581,16 @@ registers and chain 16 the ``ring_clk`` registers, on ``scan_in[16]`` and
 ``scan_out[16]``. The RTL declares the scan ports, reads no ``scan_in`` bit
 and ties ``scan_out`` low. The flow swaps all flip-flops for scan
 flip-flops after synthesis and stitches the chains by location after
-placement. No chain mixes clocks, so no lockup latch is needed, and no chain
-ends on the first stage of a synchronizer. A scan output that the last
-flip-flop of its chain would drive straight gets a buffer at its pin. In
-runs route-8122012 and route-f0ecbbc the core chains hold 904 or 905
-flip-flops each and the ring chain 444, 14,919 in all with the spare
-flip-flops (the project's scan shift simulation of the final netlist).
+placement. Once the clock tree is built, each chain keeps its first and last
+register and takes the others by clock net, one net after another, so that
+a shift path mostly runs between registers of one leaf and needs no hold
+delay. A hold cell that delays a scan input delays no other pin. No chain
+mixes clocks, so no lockup latch is needed, and no chain ends on the first
+stage of a synchronizer. A scan output that the last flip-flop of its chain
+would drive straight gets a buffer at its pin. In run route-29e5cc9 the core
+chains hold 790 or 791 flip-flops each and the ring chain 444, 13,096 in all
+with the spare flip-flops, and the changes of clock net along the chains
+fell from 8,752 to 2,671.
 
 A project script simulates a shift through every chain, and a short
 four-state simulation checks that no control output is unknown after reset.
@@ -2030,12 +2068,22 @@ These weaknesses are known and not resolved.
    synchronizer (``u_core_reset``) would survive if drawn, since no run
    applies a core reset while ``test_mode`` is 1.
 #. The merge tree is not held in its band by the floorplan. The placer
-   puts it among the run buffer rows, and the band below them stays
-   nearly empty. Timing is met there, but the node loops are not bounded
-   to 60 um by construction.
-#. At 12 ways the block held about 74,000 cells against the 50,000 of the
-   requirements (run place-369650c, section 5.3). The shipped build has 8
-   ways, and its size is given in section 5.
+   puts it among the run buffer rows. Timing is met there, but the node
+   loops are not bounded to 60 um by construction. The merge band holds
+   the cancel unit and pass control in a narrow column, and most of its
+   50 um, which the free list macro sets, stays empty (run route-29e5cc9).
+   Trial fp2 moves the free list between the write staging macros and
+   shrinks the band to 19.7 um, but it was judged with another clock gate
+   scheme and not routed (run records, section 2.12).
+#. The trunk from the ``clk`` pin to the middle of the strip is the tree
+   builder's, with the resizer's repeaters, not a trunk placed by hand.
+#. Clock gates are clocked 81 ps ahead of the register mean at SS, and
+   their enables are among the worst setup paths at global route. Without
+   a tree under the gates (trial fp2) they lead by 36 ps, but the gated
+   registers then lag the others and the port registers leave the 30 ps
+   window.
+#. Even at 8 ways the block holds about 69,000 placed cells against the
+   50,000 of the requirements (run route-29e5cc9, section 5.3).
 #. The four-state reset check (section 9.2) does not catch every lost
    reset. With each of the 170 reset assignments of the RTL removed in turn,
    44 copies still passed, since Icarus Verilog takes the else branch of an

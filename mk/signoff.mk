@@ -1,19 +1,23 @@
 # ----------------------------------------------------------------------------
-# signoff.mk: whole sign-off run on the rebuilt block
+# signoff.mk: whole sign-off runs of both revisions
 # ----------------------------------------------------------------------------
-# make signoff rebuilds every stage whose inputs changed, down to the GDS,
-# then runs the sign-off command and the project's own checks of what the
-# command does not measure. Every step runs; the target fails if any did.
-# It takes hours and runs outside CI.
+# make signoff rebuilds every stage whose inputs changed, down to the GDS of
+# the base revision and of the ECO revision made on it, then runs the
+# sign-off command on each and the project's own checks of what the command
+# does not measure. Every step runs; the target fails if any did. It takes
+# hours and runs outside CI.
 
 SIGNOFF_CORES ?= 8
+ECO_FINAL     := build/flow/results/asap7/rapla_asm/eco
 
-.PHONY: signoff signoff-own
+.PHONY: signoff signoff-own signoff-own-eco
 
-signoff: final
+signoff: final eco-layout
 	@status=0; \
-	signoff run signoff/rapla_asm.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/rapla_asm.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/rapla_asm_eco.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory signoff-own-eco || status=1; \
 	exit $$status
 
 # Floorplan, pin, macro, SLVT and scan targets on the final database, the
@@ -26,4 +30,15 @@ signoff-own:
 	{ $(MAKE) --no-print-directory scan-netlist && \
 	  $(MAKE) --no-print-directory scan-shift-selftest NETLIST=$(SCAN_BUILD)/6_final.v; } || status=1; \
 	$(MAKE) --no-print-directory fourstate-selftest || status=1; \
+	exit $$status
+
+# The same checks on the ECO revision: its final database and netlist, and
+# the four-state check on the patched RTL
+signoff-own-eco: eco-rtl
+	@status=0; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO_FINAL)/6_final.odb || status=1; \
+	{ $(MAKE) --no-print-directory scan-netlist SCAN_ODB=$(ECO_FINAL)/6_final.odb SCAN_BUILD=build/scan_eco && \
+	  $(MAKE) --no-print-directory scan-shift-selftest NETLIST=build/scan_eco/6_final.v SCAN_BUILD=build/scan_eco; } || status=1; \
+	$(MAKE) --no-print-directory fourstate-selftest FOURSTATE_RTL="$(sort $(wildcard build/eco/rtl/*.v))" \
+	  FOURSTATE_BUILD=$(abspath build/fourstate_eco) || status=1; \
 	exit $$status
