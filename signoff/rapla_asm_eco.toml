@@ -13,16 +13,23 @@ gds   = "build/flow/results/asap7/rapla_asm/eco/6_final.gds"
 
 # ---------------------------------------------------------------- frozen layout
 # The ECO is made on the routed base database. The ports, the clock tree, the
-# pins, the outline and the placement of every base cell stay as they were.
-# Fillers give way where new gates are placed. The register that the ECO adds
-# is a spare flop beside the cancel unit, which is already a clk sink. A new
-# flop in its place would be a new sink on an existing leaf, under the
-# register's name.
+# pins, the outline and the placement of every base cell stay as they were,
+# with these exceptions, each written by make eco-layout:
+#   FILLER_*                spacers give way where the new gates are placed,
+#                           and the gaps are filled again (FILLER_ECO_*)
+#   held_first_insert*      the register that the ECO adds takes the place,
+#                           clock pin and scan chain position of spare_86_sdfh
+#   spare_86_sdfh           the spare scan flop beside the cancel unit that is
+#                           renamed to held_first_insert
+#   _098597_ _098598_       gates of the old u_output.count next-state cones
+#   _104114_ _104115_       that drive nothing once the count registers take
+#   _104116_                their new cones, removed (eco_removed.txt)
 [frozen]
 start  = "build/flow/results/asap7/rapla_asm/base/6_final.odb"
 keep   = ["ports", "clock_tree", "pins", "outline", "placement"]
-except = ["FILLER_*", "u_sort_path.u_cancel.held_first_insert*"]
-reason = "fillers are removed where ECO gates are placed, and held_first_insert is the one register the ECO adds, on an existing clk leaf"
+except = ["FILLER_*", "u_sort_path.u_cancel.held_first_insert*", "spare_86_sdfh",
+          "_098597_", "_098598_", "_104114_", "_104115_", "_104116_"]
+reason = "Spacers give way to the ECO gates and are filled again. The one register that the ECO adds, held_first_insert, takes the place, clock leaf and scan position of the spare flop spare_86_sdfh under the register's name. The five gates of the old output count cones drive nothing after the ECO and are removed."
 
 # ---------------------------------------------------------------- ECO size
 # The hand ECO on the routed database adds or moves at most 200 cells

@@ -504,6 +504,13 @@ proc rapla::widen {markers block nets_path added_path} {
     set names {}
     foreach source [lindex [split $marker |] end] {
       if { [regexp {^net:(.*)$} $source -> name] } {
+        # The checker gives bus bits without the escapes of the database
+        if { [$block findNet $name] == "NULL" } {
+          set escaped [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+          if { [$block findNet $escaped] != "NULL" } {
+            set name $escaped
+          }
+        }
         lappend names $name
       }
     }
