@@ -1438,7 +1438,13 @@ route-f0ecbbc at 12 ways.
      - about 120 ps
      - 81.2 ps
 
-SIGNOFF_CLOCKS
+Routed and extracted, sign-off measured in run route-29e5cc9 a mean
+register arrival of 426.0 ps at SS, 331.1 ps at TT and 277.6 ps at FF, a
+register skew of 74.8 ps, port registers within 22.8 ps of the mean at SS
+in ``func`` (55.5 ps allowed), and at most 40.1 ps of slew at a clock pin at
+TT (60 ps allowed). In run route-f0ecbbc these were 438.1 ps at SS, 124.6
+ps, 45.3 ps and 64.8 ps, the last over the limit at
+``u_ring_station.ring_out_valid``.
 
 7.3 Clock gating
 ----------------
@@ -1834,8 +1840,21 @@ a copy and which must apply without offset or fuzz. Both revisions are signed
 off with the same limits.
 Under the host rule of the interface specification, section 8, the trace
 comparison between them may show only the block reads that the ECO saves and
-the no-op counts that follow from them. The layout ECO has not been made
-yet, so the frozen checks and the cell budget have not been run.
+the no-op counts that follow from them.
+
+``make eco-layout`` makes the layout ECO on the base's final database. It
+synthesizes the patched RTL, finds the registers whose next state differs
+(``u_output.count[0]`` and ``count[1]`` of the cancel unit) and the one it
+adds, copies the changed cones into the database, gives the new register
+the place, clock leaf and scan position of the spare flip-flop
+``spare_86_sdfh``, legalizes only the new gates and routes only the changed
+nets with every other wire held. On run route-29e5cc9 it added 34 gates,
+renamed one spare flip-flop, removed 5 gates and moved no base cell, and it
+proved the next state of every register against the patched netlist. Its
+routed ECO left 16 corner-spacing markers, four of them against clock
+wires, and stopped, so the ECO revision has no GDS yet and its frozen
+checks, cell budget and sign-off have not been run (run records, section
+2.14).
 
 13 Verification
 ===============
