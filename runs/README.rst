@@ -602,7 +602,7 @@ Round 0 reads the same worst slacks as sign-off did (-38.9 ps and
 cannot slow them; the platform's RVT cells are not in the flow's libraries.
 
 2.10 Second routed run with the threshold ECO (route-718cae4, route-f0ecbbc)
----------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 ``make route NUM_CORES=8`` with the flow of commit 47202b1 (RTL 369650c;
 the fixes of section 2.9, and repair margins of 20 ps setup, 10 ps hold and
