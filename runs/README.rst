@@ -919,7 +919,7 @@ after the ungated ones, since the tree builder balances the gates' clock
 pins with the registers'. That widens the register spread and puts the
 south port registers 47 ps after the mean, outside the plan's 30 ps, so
 fp2 was not routed. Its floorplan change stands on its own and keeps the
-merge band free of a macro. It was not combined with the tree of
+merge band free of a macro (runs/fp2_place.png, its placement). It was not combined with the tree of
 route-29e5cc9 in this session.
 
 2.13 Incremental detailed route of an ECO (eco-hold40, eco-hold40d)
