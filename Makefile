@@ -37,6 +37,8 @@ endif
 # ---------------------------------------------------------------- stage inputs
 # A stage runs again when the content of its inputs or of the stage before it
 # changed, never for a date: build/ may be older or newer than the checkout.
+# Variables given on make's command line are part of the key too, so a
+# database built by "make route NUM_CORES=8" is built again by "make route".
 FLOW_COMMON    := flow/config.mk flow/scripts/setup.tcl
 SYNTH_INPUTS    = $(FLOW_COMMON) $(RTL_FILES) flow/scripts/synth.tcl flow/scripts/scan_swap.tcl \
                   constraints/rapla_asm_func.sdc
@@ -49,6 +51,8 @@ CTS_INPUTS     = $(FLOW_COMMON) flow/scripts/cts_pre.tcl flow/scripts/cts_post.t
                   flow/scripts/cts_sram.tcl flow/scripts/cts_arrivals.tcl
 ROUTE_INPUTS   = $(FLOW_COMMON)
 ECO_INPUTS     = $(FLOW_COMMON) flow/scripts/eco.tcl flow/scripts/cts_arrivals.tcl
+HOLD_INPUTS    = $(FLOW_COMMON) flow/scripts/hold.tcl flow/scripts/eco_common.tcl flow/scripts/cts_arrivals.tcl \
+                  flow/scripts/eco_route.tcl scripts/eco_splice.py mk/eco_route.mk
 FINAL_INPUTS   = $(FLOW_COMMON) flow/scripts/final_report_pre.tcl
 
 TOOL_VERSIONS  := $(shell { yosys -V; $(OPENROAD) -version; } 2>/dev/null | tr -d '\n')
@@ -71,7 +75,7 @@ define run_stage
 endef
 
 # ---------------------------------------------------------------- flow stages
-.PHONY: synth floorplan global_place place cts route eco final
+.PHONY: synth floorplan global_place place cts route eco hold final
 
 synth:
 	$(call run_stage,synth,,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -98,11 +102,24 @@ ECO_RUN         = RUN_SCRIPT=flow/scripts/eco.tcl
 eco: route
 	$(call run_stage,eco,route,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(ECO_RUN) ECO_ROUND=$(ECO_ROUNDS) RUN_LOG_NAME_STEM=5_4_eco_$(ECO_ROUNDS) run,for round in $$(seq 0 $$(($(ECO_ROUNDS) - 1))); do $(ORFS) $(ECO_RUN) ECO_ROUND=$$round RUN_LOG_NAME_STEM=5_4_eco_$$round run || exit 1; done)
 
+# Scan inputs whose hold slack lies under HOLD_SCAN_MARGIN ps after the
+# swaps get a delay cell on their own branch. make eco-route routes the
+# changed nets with every other wire held, and the fill step puts spacers
+# back, extracts and fails on a scan input still under 0 ps.
+HOLD_SCAN_MARGIN := 5
+HOLD_WORK       = $(LOGS)/hold
+HOLD_RUN        = RUN_SCRIPT=flow/scripts/hold.tcl HOLD_WORK=$(HOLD_WORK) HOLD_SCAN_MARGIN=$(HOLD_SCAN_MARGIN)
+HOLD_ROUTE      = $(MAKE) --no-print-directory eco-route ECO_ROUTE_ODB=$(HOLD_WORK)/hold_placed.odb \
+                  ECO_ROUTE_NETS=$(HOLD_WORK)/hold_nets.txt ECO_ROUTE_REF=$(RESULTS)/5_4_eco.odb \
+                  ECO_ROUTE_WORK=$(HOLD_WORK)/route ECO_ROUTE_OUT=$(RESULTS)/5_5_hold_routed.odb
+hold: eco
+	$(call run_stage,hold,eco,$(HOLD_INPUTS),$(RESULTS)/5_5_hold.odb,$(HOLD_RUN) HOLD_STEP=fill RUN_LOG_NAME_STEM=5_5_hold_fill run,rm -rf $(HOLD_WORK) && $(ORFS) $(HOLD_RUN) HOLD_STEP=insert RUN_LOG_NAME_STEM=5_5_hold_insert run && $(HOLD_ROUTE))
+
 # The platform has no metal fill, so ORFS's fill step would only copy
-# 5_route.odb to 6_1_fill.odb; the ECO's database takes that place, and the
-# final report writes 6_final.* from it.
-final: eco
-	$(call run_stage,final,eco,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb)
+# 5_route.odb to 6_1_fill.odb; the hold stage's database takes that place,
+# and the final report writes 6_final.* from it.
+final: hold
+	$(call run_stage,final,hold,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,cp $(RESULTS)/5_5_hold.odb $(RESULTS)/6_1_fill.odb)
 
 # ---------------------------------------------------------------- checks
 .PHONY: ci-flow ci-check check-floorplan signoff-early
