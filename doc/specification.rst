@@ -868,13 +868,19 @@ the miss is open.
        answered.
      - excluded
    * - Block merger faster than one update per cycle
-     - Not tried. It could meet the limit.
+     - Not tried. With passing, it is the change that could meet the
+       limit.
      - not made at the RTL freeze
-   * - Later vertices allowed to pass a chain wait
-     - Not tried. It could meet the limit, but it changes the order in which
-       splits take pointers, so the memory image no longer matches the
-       reference model.
-     - not made at the RTL freeze
+   * - Later vertices allowed to pass a chain wait, and no second read of
+       read staging in the cycle that ends an entry (run rate3, in a copy
+       of the RTL)
+     - All twelve bench runs pass in both revisions, and the figure is
+       3,000.244. Only a vertex that cannot split or chain may pass, so
+       splits still take pointers in order. After the resume the two
+       deferred updates stay behind, since the merger applies one update
+       per cycle. About 1,150 cells more in a generic synthesis of the
+       block merger.
+     - not taken, misses the limit and changes the frozen RTL
    * - Runs of 16 from the run former, which sort a batch in two passes at 8
        ways
      - Not tried. It could meet the limit.
@@ -2063,6 +2069,9 @@ These weaknesses are known and not resolved.
    the late summary on to the host. After a chain wait the staging entries
    stay nearly full until the batch ends (57 of 64 in run rate-trace), so a
    second chain step in the same final pass would also stall the root.
+   Letting later vertices pass a chain wait reached 3,000.244 in a copy of
+   the RTL (run rate3), and only a merger that applies two updates in a
+   cycle is left to close the gap.
 #. The core takes a new configuration only while both paths are idle. A
    commit under continuous traffic waits for a pause in the traffic.
 #. The staging model checks a barrier that counts tokens. The RTL keeps one

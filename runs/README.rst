@@ -1056,7 +1056,55 @@ run, its own checks, its views and the count against the 200-cell budget
 on a finished database. On the edit, the ECO adds 34 gates and renames one
 spare flip-flop, moves no base cell and removes 5.
 
-2.15 Not run
+2.15 Passing a chain wait (rate3)
+---------------------------------
+
+The rate goal misses by 13.4 because the one chain read of phase 1 holds
+the block merger for 108 cycles (specification, section 4.5). Run rate3
+tried the third change of that section's table in a copy of the RTL of
+commit 530ecf2, with only rtl/rapla_block_merge.v changed (runs/rate3.patch,
+138 lines added and 27 removed). When the last entry of a vertex waits for
+its chain block, the merger parks it with at most four updates left and
+takes the next entry in the same cycle. A later vertex may pass only if it
+lies in one home entry without a link and its inserts fit the block, so it
+can neither split nor chain, and pointers are still taken in order. The
+parked entry returns at the next vertex boundary once the chain block is
+in read staging. The merger also no longer reads read staging again in the
+cycle that ends an entry.
+
+The sign-off bench (its Verilator command on the copy, each run of
+design.json and design_eco.json at 1.111 ns) passed all twelve runs in both
+revisions. The workload figure went from 3,013.428 to 3,000.244 in both.
+Without the insert test a vertex could pass and then split, and the splits,
+axi_random and backpressure runs failed, which shows that the test is
+needed. The read change alone leaves the frozen RTL at 3,013.428.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - RTL
+     - ``cycles_per_kupdate``
+   * - Frozen (commit 530ecf2)
+     - 3,013.428
+   * - Passing, inserts and updates counted against the block
+     - 3,006.592
+   * - Passing, inserts counted
+     - 3,000.488
+   * - Passing, inserts counted, no second read (runs/rate3.patch)
+     - 3,000.244
+
+The two cycles left are the two updates of the parked vertex, applied after
+it returns. The root delivers one update per cycle and the merger applies
+one per cycle, so deferred updates are never made up. A generic Yosys
+synthesis of the block merger alone grew from 12,861 to 14,008 cells.
+Sign-off, gate-level simulation, the flow's synthesis and timing were not
+run on the change. The pass decision is taken from the read staging
+macro's output, so it may not meet timing. The change was not taken, since
+it misses the limit and changes the frozen RTL and the order of block
+writes within a batch.
+
+2.16 Not run
 ------------
 
 The routed hold ECO was not run on route-29e5cc9 (section 2.11). The clock
