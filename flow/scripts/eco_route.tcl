@@ -10,8 +10,15 @@
 # each held net is a special net whose wires are special wiring and whose
 # pins are disconnected. The router then takes them as fixed metal and
 # looks for access only on the pins of the changed nets.
+#
+# The router and its checker apply no corner spacing between special wiring
+# and a net's wiring. Held wires on M2 and above near the changed nets
+# therefore get a copy as routing obstructions, which the router keeps
+# corner spacing from. The copies stop at M1, where the cells' pins need
+# their access.
 
 source flow/scripts/setup.tcl
+source flow/scripts/eco_common.tcl
 
 set step     $::env(ECO_ROUTE_STEP)
 set work     $::env(ECO_ROUTE_DIR)
@@ -31,14 +38,6 @@ proc rapla::read_names {path} {
   }
   close $stream
   return $names
-}
-
-proc rapla::write_lines {path lines} {
-  set stream [open $path w]
-  foreach line $lines {
-    puts $stream $line
-  }
-  close $stream
 }
 
 proc rapla::read_lines {path} {
@@ -171,6 +170,191 @@ proc rapla::wire_shapes {wire} {
   return $shapes
 }
 
+# Pins of a net that its wire does not join to the first pin. Shapes that
+# touch on one layer are joined, and so are the boxes of one via.
+proc rapla::loose_terms {net} {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return [rapla::terms $net]
+  }
+  set shapes {}
+  set node 0
+  foreach shape [rapla::wire_shapes $wire] {
+    if { [lindex $shape 0] == "via" } {
+      lassign $shape kind via x y
+      foreach box [$via getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [expr { [$box xMin] + $x }] \
+                          [expr { [$box yMin] + $y }] [expr { [$box xMax] + $x }] \
+                          [expr { [$box yMax] + $y }] $node]
+      }
+    } else {
+      lassign $shape kind layer x1 y1 x2 y2
+      lappend shapes [list [$layer getName] $x1 $y1 $x2 $y2 $node]
+    }
+    incr node
+  }
+
+  set terms {}
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $node]
+    }
+    lappend terms [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $node]
+    incr node
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] \
+                          [$box xMax] [$box yMax] $node]
+      }
+    }
+    lappend terms [list [$bterm getName] $node]
+    incr node
+  }
+
+  for { set index 0 } { $index < $node } { incr index } {
+    set root($index) $index
+  }
+  set count [llength $shapes]
+  for { set first 0 } { $first < $count } { incr first } {
+    lassign [lindex $shapes $first] layer ax1 ay1 ax2 ay2 a
+    for { set second [expr { $first + 1 }] } { $second < $count } { incr second } {
+      lassign [lindex $shapes $second] other bx1 by1 bx2 by2 b
+      if { $layer != $other || $ax1 > $bx2 || $bx1 > $ax2 || $ay1 > $by2 || $by1 > $ay2 } {
+        continue
+      }
+      while { $root($a) != $a } { set a $root($a) }
+      while { $root($b) != $b } { set b $root($b) }
+      set root($b) $a
+    }
+  }
+
+  set loose {}
+  set first_root ""
+  foreach term $terms {
+    lassign $term name a
+    while { $root($a) != $a } { set a $root($a) }
+    if { $first_root == "" } {
+      set first_root $a
+    } elseif { $a != $first_root } {
+      lappend loose $name
+    }
+  }
+  return $loose
+}
+
+# Markers of a router or checker report, as type|layer|corner|corner|sources
+proc rapla::report_markers {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set found [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([^)]*)\) - \(([^)]*)\) on Layer (\S+)} $text]
+  if { [llength $found] / 6 != [regexp -all {violation type:} $text] } {
+    error "ECO route: unparsed markers in $path"
+  }
+  set markers {}
+  foreach {all type sources lower upper layer} $found {
+    lappend markers [join [list $type $layer $lower $upper [lsort $sources]] |]
+  }
+  return $markers
+}
+
+# Markers of the checker in each box, each once
+proc rapla::drc_markers {boxes report} {
+  set markers [dict create]
+  set index 0
+  foreach box $boxes {
+    drt::check_drc -box $box -output_file $report.$index
+    foreach marker [rapla::report_markers $report.$index] {
+      dict set markers $marker 1
+    }
+    incr index
+  }
+  return [dict keys $markers]
+}
+
+# Nets of a marker, as the database names them. The checker gives bus bits
+# without the escapes of the database.
+proc rapla::marker_nets {marker block} {
+  set names {}
+  foreach source [lindex [split $marker |] end] {
+    if { [regexp {^net:(.*)$} $source -> name] } {
+      if { [$block findNet $name] == "NULL" } {
+        set escaped [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+        if { [$block findNet $escaped] != "NULL" } {
+          set name $escaped
+        }
+      }
+      if { [$block findNet $name] == "NULL" } {
+        error "ECO route: marker net '$name' is not in the database"
+      }
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Held nets in a router violation with a changed net join the changed nets
+# of the next round, and are written to added. Clock nets are never added.
+proc rapla::widen {markers block nets_path added_path} {
+  set changed [dict create]
+  foreach name [rapla::read_names $nets_path] {
+    dict set changed $name 1
+  }
+  set added [dict create]
+  set clocks [dict create]
+  foreach marker $markers {
+    set names [rapla::marker_nets $marker $block]
+    set touched 0
+    foreach name $names {
+      incr touched [dict exists $changed $name]
+    }
+    if { !$touched } {
+      continue
+    }
+    foreach name $names {
+      if { [dict exists $changed $name] } {
+        continue
+      } elseif { [rapla::is_clock [$block findNet $name]] } {
+        dict set clocks $name 1
+      } else {
+        dict set added $name [lindex [split $marker |] 0]
+      }
+    }
+  }
+  if { [dict size $clocks] > 0 } {
+    puts "ECO route: clock nets in markers with changed nets, no net added: [dict keys $clocks]"
+    rapla::write_lines $added_path {}
+    return
+  }
+  set stream [open $nets_path a]
+  dict for {name type} $added {
+    puts $stream "$name $type with a changed net"
+  }
+  close $stream
+  rapla::write_lines $added_path [dict keys $added]
+  puts "ECO route: [dict size $added] held nets added to the changed nets: [dict keys $added]"
+}
+
+# An obstruction over a shape on M2 or above that touches a tile of near;
+# 1 if one was made
+proc rapla::copy_near {block layer x1 y1 x2 y2 near tile} {
+  if { [$layer getType] != "ROUTING" || [$layer getRoutingLevel] < 2 } {
+    return 0
+  }
+  for { set column [expr { $x1 / $tile }] } { $column <= $x2 / $tile } { incr column } {
+    for { set row [expr { $y1 / $tile }] } { $row <= $y2 / $tile } { incr row } {
+      if { [dict exists $near "$column $row"] } {
+        odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # ---------------------------------------------------------------- prepare
 if { $step == "prepare" } {
   read_db $::env(ECO_ROUTE_ODB)
@@ -293,9 +477,38 @@ if { $step == "route" } {
     dict set changed $name 1
   }
 
-  # Held nets made special
-  set held  0
-  set boxes 0
+  # Tiles of 2 um within 5 um of a changed net's pins and the box they span
+  set dbu   [rapla::dbu]
+  set reach [expr { 5 * $dbu }]
+  set tile  [expr { 2 * $dbu }]
+  set near  [dict create]
+  foreach name [dict keys $changed] {
+    set xs {}
+    set ys {}
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    if { $xs == {} } {
+      continue
+    }
+    set x1 [expr { ([tcl::mathfunc::min {*}$xs] - $reach) / $tile }]
+    set y1 [expr { ([tcl::mathfunc::min {*}$ys] - $reach) / $tile }]
+    set x2 [expr { ([tcl::mathfunc::max {*}$xs] + $reach) / $tile }]
+    set y2 [expr { ([tcl::mathfunc::max {*}$ys] + $reach) / $tile }]
+    for { set column $x1 } { $column <= $x2 } { incr column } {
+      for { set row $y1 } { $row <= $y2 } { incr row } {
+        dict set near "$column $row" 1
+      }
+    }
+  }
+
+  # Held nets made special, and their shapes near the changed nets copied
+  set held   0
+  set boxes  0
+  set copies 0
+  set via_boxes [dict create]
   foreach net [$block getNets] {
     if { [$net isSpecial] || [dict exists $changed [$net getName]] } {
       continue
@@ -307,9 +520,22 @@ if { $step == "route" } {
         if { [lindex $shape 0] == "via" } {
           lassign $shape kind via x y
           odb::dbSBox_create $swire $via $x $y NONE
+          if { ![dict exists $via_boxes $via] } {
+            set list {}
+            foreach box [$via getBoxes] {
+              lappend list [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            dict set via_boxes $via $list
+          }
+          foreach box [dict get $via_boxes $via] {
+            lassign $box layer x1 y1 x2 y2
+            incr copies [rapla::copy_near $block $layer [expr { $x1 + $x }] [expr { $y1 + $y }] \
+                           [expr { $x2 + $x }] [expr { $y2 + $y }] $near $tile]
+          }
         } else {
           lassign $shape kind layer x1 y1 x2 y2
           odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+          incr copies [rapla::copy_near $block $layer $x1 $y1 $x2 $y2 $near $tile]
         }
         incr boxes
       }
@@ -321,7 +547,7 @@ if { $step == "route" } {
     $net setSpecial
     incr held
   }
-  puts "ECO route: $held nets held as special wiring of $boxes shapes"
+  puts "ECO route: $held nets held as special wiring of $boxes shapes, $copies of them near the changed nets copied as obstructions"
 
   # Global and detailed route of the changed nets
   source $::env(FASTROUTE_TCL)
@@ -384,170 +610,6 @@ if { $step == "splice" } {
 }
 
 # ---------------------------------------------------------------- check
-# Pins of a net that its wire does not join to the first pin. Shapes that
-# touch on one layer are joined, and so are the boxes of one via.
-proc rapla::loose_terms {net} {
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
-    return [rapla::terms $net]
-  }
-  set shapes {}
-  set node 0
-  foreach shape [rapla::wire_shapes $wire] {
-    if { [lindex $shape 0] == "via" } {
-      lassign $shape kind via x y
-      foreach box [$via getBoxes] {
-        lappend shapes [list [[$box getTechLayer] getName] [expr { [$box xMin] + $x }] \
-                          [expr { [$box yMin] + $y }] [expr { [$box xMax] + $x }] \
-                          [expr { [$box yMax] + $y }] $node]
-      }
-    } else {
-      lassign $shape kind layer x1 y1 x2 y2
-      lappend shapes [list [$layer getName] $x1 $y1 $x2 $y2 $node]
-    }
-    incr node
-  }
-
-  set terms {}
-  foreach iterm [$net getITerms] {
-    foreach geometry [$iterm getGeometries] {
-      lassign $geometry layer rect
-      lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $node]
-    }
-    lappend terms [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $node]
-    incr node
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] \
-                          [$box xMax] [$box yMax] $node]
-      }
-    }
-    lappend terms [list [$bterm getName] $node]
-    incr node
-  }
-
-  for { set index 0 } { $index < $node } { incr index } {
-    set root($index) $index
-  }
-  set count [llength $shapes]
-  for { set first 0 } { $first < $count } { incr first } {
-    lassign [lindex $shapes $first] layer ax1 ay1 ax2 ay2 a
-    for { set second [expr { $first + 1 }] } { $second < $count } { incr second } {
-      lassign [lindex $shapes $second] other bx1 by1 bx2 by2 b
-      if { $layer != $other || $ax1 > $bx2 || $bx1 > $ax2 || $ay1 > $by2 || $by1 > $ay2 } {
-        continue
-      }
-      while { $root($a) != $a } { set a $root($a) }
-      while { $root($b) != $b } { set b $root($b) }
-      set root($b) $a
-    }
-  }
-
-  set loose {}
-  set first_root ""
-  foreach term $terms {
-    lassign $term name a
-    while { $root($a) != $a } { set a $root($a) }
-    if { $first_root == "" } {
-      set first_root $a
-    } elseif { $a != $first_root } {
-      lappend loose $name
-    }
-  }
-  return $loose
-}
-
-# Markers of a router or checker report, as type|layer|corner|corner|sources
-proc rapla::report_markers {path} {
-  set stream [open $path]
-  set text [read $stream]
-  close $stream
-  set found [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([^)]*)\) - \(([^)]*)\) on Layer (\S+)} $text]
-  if { [llength $found] / 6 != [regexp -all {violation type:} $text] } {
-    error "ECO route: unparsed markers in $path"
-  }
-  set markers {}
-  foreach {all type sources lower upper layer} $found {
-    lappend markers [join [list $type $layer $lower $upper [lsort $sources]] |]
-  }
-  return $markers
-}
-
-# Markers of the checker in each box, each once
-proc rapla::drc_markers {boxes report} {
-  set markers [dict create]
-  set index 0
-  foreach box $boxes {
-    drt::check_drc -box $box -output_file $report.$index
-    foreach marker [rapla::report_markers $report.$index] {
-      dict set markers $marker 1
-    }
-    incr index
-  }
-  return [dict keys $markers]
-}
-
-# Held nets in a marker with a changed net join the changed nets of the
-# next round, and are written to added. The router sees the held nets as
-# special wiring, which it does not check for corner spacing, and cannot
-# move them. Clock nets are never added.
-proc rapla::widen {markers block nets_path added_path} {
-  set changed [dict create]
-  foreach name [rapla::read_names $nets_path] {
-    dict set changed $name 1
-  }
-  set added [dict create]
-  set clocks [dict create]
-  foreach marker $markers {
-    set names {}
-    foreach source [lindex [split $marker |] end] {
-      if { [regexp {^net:(.*)$} $source -> name] } {
-        # The checker gives bus bits without the escapes of the database
-        if { [$block findNet $name] == "NULL" } {
-          set escaped [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
-          if { [$block findNet $escaped] != "NULL" } {
-            set name $escaped
-          }
-        }
-        lappend names $name
-      }
-    }
-    set touched 0
-    foreach name $names {
-      incr touched [dict exists $changed $name]
-    }
-    if { !$touched } {
-      continue
-    }
-    foreach name $names {
-      set net [$block findNet $name]
-      if { [dict exists $changed $name] } {
-        continue
-      } elseif { $net == "NULL" } {
-        error "ECO route: marker net '$name' is not in the database"
-      } elseif { [rapla::is_clock $net] } {
-        dict set clocks $name 1
-      } else {
-        dict set added $name [lindex [split $marker |] 0]
-      }
-    }
-  }
-  if { [dict size $clocks] > 0 } {
-    puts "ECO route: clock nets in markers with changed nets, no net added: [dict keys $clocks]"
-    rapla::write_lines $added_path {}
-    return
-  }
-  set stream [open $nets_path a]
-  dict for {name type} $added {
-    puts $stream "$name $type with a changed net"
-  }
-  close $stream
-  rapla::write_lines $added_path [dict keys $added]
-  puts "ECO route: [dict size $added] held nets added to the changed nets: [dict keys $added]"
-}
-
 if { $step == "check" } {
   read_db $::env(ECO_ROUTE_OUT)
   set block [ord::get_db_block]
@@ -568,55 +630,43 @@ if { $step == "check" } {
   set antennas [check_antennas -report_file $work/eco_antennas.rpt]
   puts "ECO route: design_is_routed $routed, check_antennas $antennas"
 
-  # Boxes 1 um around each changed net's wire and pins, merged where they
-  # overlap. The checker on the whole block ran out of memory at 46 GB.
-  set margin [expr { [rapla::dbu] }]
-  set boxes {}
+  # Tiles of 20 um under the changed nets' shapes and pins, each checked
+  # with 1 um around it. The checker's memory follows the box, so one box
+  # over all changed nets grew with their extent, and the whole block ran
+  # out of memory at 46 GB.
+  set dbu    [rapla::dbu]
+  set margin $dbu
+  set tile   [expr { 20 * $dbu }]
+  set tiles  [dict create]
   foreach name $names {
-    set net [$block findNet $name]
-    set xs {}
-    set ys {}
+    set net   [$block findNet $name]
+    set rects {}
     foreach shape [rapla::wire_shapes [$net getWire]] {
       if { [lindex $shape 0] == "via" } {
-        lappend xs [lindex $shape 2]
-        lappend ys [lindex $shape 3]
+        lassign $shape kind via x y
+        lappend rects [list $x $y $x $y]
       } else {
-        lappend xs [lindex $shape 2] [lindex $shape 4]
-        lappend ys [lindex $shape 3] [lindex $shape 5]
+        lappend rects [lrange $shape 2 5]
       }
     }
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
+      lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    lappend boxes [list [expr { [tcl::mathfunc::min {*}$xs] - $margin }] \
-                     [expr { [tcl::mathfunc::min {*}$ys] - $margin }] \
-                     [expr { [tcl::mathfunc::max {*}$xs] + $margin }] \
-                     [expr { [tcl::mathfunc::max {*}$ys] + $margin }]]
-  }
-  set merged 1
-  while { $merged } {
-    set merged 0
-    set result {}
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      set kept {}
-      foreach other $result {
-        lassign $other a1 b1 a2 b2
-        if { $x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2 } {
-          set x1 [expr { min($x1, $a1) }]
-          set y1 [expr { min($y1, $b1) }]
-          set x2 [expr { max($x2, $a2) }]
-          set y2 [expr { max($y2, $b2) }]
-          set merged 1
-        } else {
-          lappend kept $other
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      for { set column [expr { ($x1 - $margin) / $tile }] } { $column <= ($x2 + $margin) / $tile } { incr column } {
+        for { set row [expr { ($y1 - $margin) / $tile }] } { $row <= ($y2 + $margin) / $tile } { incr row } {
+          dict set tiles [list $column $row] 1
         }
       }
-      set result [concat $kept [list [list $x1 $y1 $x2 $y2]]]
     }
-    set boxes $result
+  }
+  set boxes {}
+  foreach key [lsort -dictionary [dict keys $tiles]] {
+    lassign $key column row
+    lappend boxes [list [expr { $column * $tile - $margin }] [expr { $row * $tile - $margin }] \
+                     [expr { ($column + 1) * $tile + $margin }] [expr { ($row + 1) * $tile + $margin }]]
   }
   rapla::write_lines $work/eco_drc_boxes.txt $boxes
 
@@ -626,7 +676,6 @@ if { $step == "check" } {
   # Each marker checked again in a box 3 um around it. The checker reports
   # some markers for some boxes only: a 2 nm gap between the vias of one M5
   # wire, which the wire itself covers, came and went with the box.
-  set dbu [rapla::dbu]
   set grow [expr { 3 * $dbu }]
   set confirmed {}
   set unconfirmed {}
@@ -646,7 +695,7 @@ if { $step == "check" } {
   }
   rapla::write_lines $work/eco_drc_after.txt $confirmed
   rapla::write_lines $work/eco_drc_unconfirmed.txt $unconfirmed
-  puts "ECO route: [llength $markers] checker markers in [llength $boxes] boxes around the changed nets, [llength $confirmed] found again alone"
+  puts "ECO route: [llength $markers] checker markers in [llength $boxes] tiles under the changed nets, [llength $confirmed] found again alone"
   foreach marker $unconfirmed {
     puts "ECO route: not found again $marker"
   }
