@@ -1,13 +1,9 @@
 # ----------------------------------------------------------------------------
 # eco_revision.mk: ECO revision layout from the routed base
 # ----------------------------------------------------------------------------
-# make eco-layout builds the ECO revision's 6_final.* from the base's
-# routed 6_final.odb: synthesis of the patched RTL, the changed register
-# cones copied into a copy of the base, the new gates legalized with every
-# other cell locked, their nets routed with every other wire held, fill,
-# the final report and the GDS, and the count against the base. Other
-# bases and folders (a trial) are given by the ECO_BASE* and ECO_WORK_HOME
-# variables.
+# The ECO revision is built on a copy of the base's routed 6_final.odb, and
+# no base stage runs again. Another base or work folder (a trial) is given
+# by the ECO_BASE* and ECO_WORK_HOME variables.
 
 ECO_VARIANT      ?= eco
 ECO_WORK_HOME    ?= build/flow
@@ -85,7 +81,7 @@ eco-layout: eco-synth
 	@$(call eco_session,netlist)
 	@$(call eco_timed,plan,python3 scripts/eco_cones.py plan $(ECO_BASE_SYNTH) $(ECO_RESULTS)/1_2_yosys.v \
 	  $(ECO_WORK)/base_netlist.txt $(ECO_WORK))
-	@grep '^eco_cones: \(registers\|register\|next-state\|match\|proofs\)' $(ECO_WORK)/plan.log
+	@grep '^eco_cones: \(registers\|register\|next-state\|rare\|match\|proofs\)' $(ECO_WORK)/plan.log
 	@$(call eco_session,edit)
 	@grep '^ECO edit' $(ECO_WORK)/edit.log
 	@$(call eco_timed,check,python3 scripts/eco_cones.py check $(ECO_RESULTS)/1_2_yosys.v \

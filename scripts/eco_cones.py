@@ -6,11 +6,11 @@
 # check: python3 scripts/eco_cones.py check ECO.v DATABASE.txt WORK
 #
 # Registers are matched by their RTL name, the part of the instance name
-# ahead of Yosys's '$' suffix. Nets are compared as functions of the
-# register outputs, input ports and macro outputs: equal structure decides
-# at once, a random simulation tells functions apart, and Yosys's SAT solver
-# proves each equality that structure alone does not show. A failed proof
-# adds its counterexample to the simulation and the matching runs again.
+# ahead of Yosys's '$' suffix, and compared by their next-state functions
+# over the register outputs, input ports and macro outputs, with the scan
+# pins held low. ABC's fraig proves the equal ones, and simulation or SAT
+# shows that the rest differ. A changed cone is copied gate by gate, except
+# where a database net is proved equal to an ECO net and serves instead.
 
 import argparse
 import gzip
@@ -26,6 +26,7 @@ SEED = 1
 SCAN_HELD = ("scan_en", "test_mode")
 SPARE = re.compile(r"^spare_\d+_(nand2|nor2|inv|aoi22|buf|sdfh)$")
 SPARE_REACH = 20.0
+RARE = 0.02
 
 
 def fail(message):
@@ -153,13 +154,11 @@ class Netlist:
         self.insts = {}
         self.raw = {}
         self.places = {}
-        self.fixed = {}
         self.ports = {}
         self.port_nets = {}
         self.alias = {}
         self.pins = {}
         self.directions = {}
-        self.libraries = []
         self.dbu = 1000
 
     def find(self, net):
@@ -340,15 +339,12 @@ def read_database(path):
                 netlist.insts[name] = fields[2]
                 netlist.raw[name] = fields[1]
                 netlist.places[name] = (int(fields[3]), int(fields[4]))
-                netlist.fixed[name] = (fields[5], fields[6])
                 netlist.pins[name] = {}
             elif kind == "B":
                 netlist.ports[fields[1]] = fields[3]
                 netlist.port_nets[fields[1]] = plain(fields[2])
             elif kind == "T":
                 netlist.directions[fields[1]][fields[2]] = fields[3]
-            elif kind == "L":
-                netlist.libraries.append(fields[1])
             elif kind == "U":
                 netlist.dbu = int(fields[1])
     netlist.raw_net = {}
@@ -578,12 +574,36 @@ class Leaves:
 
 
 # ---------------------------------------------------------------- proofs
+# Input values of a model that Yosys's sat printed
+def leaf_values(text, names):
+    return {names[wire]: int(value) for wire, value in
+            re.findall(r"^\s*\\(leaf_\d+)\s+\S+\s+\S+\s+([01])\s*$", text, re.M)}
+
+
 class Prover:
     def __init__(self, work):
         self.work = work
         self.runs = 0
         self.proved = 0
         self.refuted = 0
+
+    # One Yosys run of a module and a SAT command for each output; the
+    # text that each command printed
+    def solve(self, name, ports, lines, commands):
+        source = os.path.join(self.work, f"{name}.v")
+        with open(source, "w") as stream:
+            stream.write(f"module {name}(" + ", ".join(ports) + ");\n" + "\n".join(lines) + "\nendmodule\n")
+        script = [f"read_verilog {source}", f"hierarchy -top {name}", "proc"]
+        for index, command in enumerate(commands):
+            script.append(f"tee -o {self.work}/{name}_{index}.txt {command}")
+        result = subprocess.run(["yosys", "-q", "-p", "; ".join(script)], capture_output=True, text=True)
+        if result.returncode != 0:
+            fail(f"yosys SAT run failed: {result.stderr[-2000:]}")
+        texts = []
+        for index in range(len(commands)):
+            with open(f"{self.work}/{name}_{index}.txt") as stream:
+                texts.append(stream.read())
+        return texts
 
     # Each pair (model, net, model, net, inverted); True or a counterexample
     def prove(self, pairs):
@@ -599,32 +619,46 @@ class Prover:
             outputs.append(f"miter_{index}")
             lines.append(f"  assign miter_{index} = {left_name} ^ {right_name}{' ^ 1' if inverted else ''};")
         ports = [f"input {label}" for label in sorted(labels.values())] + [f"output {name}" for name in outputs]
-        source = os.path.join(self.work, "eco_miter.v")
-        with open(source, "w") as stream:
-            stream.write("module eco_miter(" + ", ".join(ports) + ");\n" + "\n".join(lines) + "\nendmodule\n")
-        script = [f"read_verilog {source}", "hierarchy -top eco_miter", "proc"]
-        for index in range(len(pairs)):
-            script.append(f"tee -o {self.work}/eco_sat_{index}.txt sat -prove miter_{index} 0 -show-inputs")
-        result = subprocess.run(["yosys", "-q", "-p", "; ".join(script)], capture_output=True, text=True)
-        if result.returncode != 0:
-            fail(f"yosys SAT run failed: {result.stderr[-2000:]}")
+        commands = [f"sat -prove miter_{index} 0 -show-inputs" for index in range(len(pairs))]
+        texts = self.solve("eco_miter", ports, lines, commands)
         names = {wire: label for label, wire in labels.items()}
         answers = []
-        for index in range(len(pairs)):
-            with open(f"{self.work}/eco_sat_{index}.txt") as stream:
-                text = stream.read()
+        for index, text in enumerate(texts):
             if "no model found: SUCCESS" in text:
                 answers.append(True)
                 self.proved += 1
             elif "model found: FAIL" in text:
-                assignment = {}
-                for wire, value in re.findall(r"^\s*\\(leaf_\d+)\s+\S+\s+\S+\s+([01])\s*$", text, re.M):
-                    assignment[names[wire]] = int(value)
-                answers.append(assignment)
+                answers.append(leaf_values(text, names))
                 self.refuted += 1
             else:
-                fail(f"unparsed SAT result in {self.work}/eco_sat_{index}.txt")
+                fail(f"unparsed SAT result in {self.work}/eco_miter_{index}.txt")
         return answers
+
+    # Leaf values that give each (net, value), for nets that random values
+    # almost never set so (a wide equality); a constant net gives none
+    def witnesses(self, model, targets):
+        if not targets:
+            return []
+        self.runs += 1
+        labels = {}
+        lines = []
+        emitted = {}
+        outputs = []
+        for index, (net, value) in enumerate(targets):
+            wire = emit_cone(model, net, "a_", labels, lines, emitted)
+            outputs.append(f"  assign witness_{index} = {wire};")
+        ports = [f"input {label}" for label in sorted(labels.values())] + \
+                [f"output witness_{index}" for index in range(len(targets))]
+        commands = [f"sat -set witness_{index} {value} -show-inputs" for index, (net, value) in enumerate(targets)]
+        texts = self.solve("eco_witness", ports, lines + outputs, commands)
+        names = {wire: label for label, wire in labels.items()}
+        found = []
+        for index, text in enumerate(texts):
+            if "SAT solving finished - model found" in text:
+                found.append(leaf_values(text, names))
+            elif "SAT solving finished - no model found" not in text:
+                fail(f"unparsed SAT result in {self.work}/eco_witness_{index}.txt")
+        return found
 
 
 def emit_cone(model, net, prefix, labels, lines, emitted=None):
@@ -905,6 +939,23 @@ class Planner:
         # their equal instead of the first net that looked alike
         units = tuple(sorted({register.rsplit(".", 1)[0] + "." for register in changed + added}))
         self.refuted = set()
+
+        # Rare values of the ECO cones' nets, found by SAT, join the patterns
+        eco.simulate(self.leaves)
+        rare = []
+        for register in changed + added:
+            gates, leaves = eco.cone(eco.netlist.pins[eco.registers[register]]["D"])
+            for index in gates:
+                net = eco.output_net(index)
+                ones = bin(eco.values[net]).count("1")
+                if ones < RARE * self.leaves.width:
+                    rare.append((net, 1))
+                elif ones > (1 - RARE) * self.leaves.width:
+                    rare.append((net, 0))
+        rare = sorted(set(rare))
+        for assignment in self.prover.witnesses(eco, rare):
+            self.leaves.add(assignment)
+        self.report.append(f"rare values: {len(rare)} nets of the ECO cones, patterns now {self.leaves.width}")
         for self.passes in range(1, 6):
             self.gates, self.nets, self.realized, self.reused, self.reconnects = [], [], {}, {}, []
             self.counterexamples = []
@@ -1036,8 +1087,9 @@ def plan(arguments):
     base = load(arguments.base, cells, SCAN_HELD)
     eco = load(arguments.eco, cells, SCAN_HELD)
     database = load(arguments.database, cells, SCAN_HELD)
-    for model in (base, eco, database):
+    for model in (base, eco):
         model.structure()
+    for model in (base, eco, database):
         report.append(f"netlist {model.netlist.title}: {len(model.gates)} gates, {len(model.registers)} registers")
     leaves = Leaves(PATTERNS)
     prover = Prover(arguments.work)

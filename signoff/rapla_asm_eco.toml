@@ -14,9 +14,8 @@ gds   = "build/flow/results/asap7/rapla_asm/eco/6_final.gds"
 # ---------------------------------------------------------------- frozen layout
 # The ECO is made on the routed base database. The ports, the clock tree, the
 # pins, the outline and the placement of every base cell stay as they were,
-# with these exceptions, each written by make eco-layout:
-#   FILLER_*                spacers give way where the new gates are placed,
-#                           and the gaps are filled again (FILLER_ECO_*)
+# with these exceptions, each written by make eco-layout (spacers that give
+# way to the new gates are not counted as changes):
 #   held_first_insert*      the register that the ECO adds takes the place,
 #                           clock pin and scan chain position of spare_86_sdfh
 #   spare_86_sdfh           the spare scan flop beside the cancel unit that is
@@ -27,9 +26,9 @@ gds   = "build/flow/results/asap7/rapla_asm/eco/6_final.gds"
 [frozen]
 start  = "build/flow/results/asap7/rapla_asm/base/6_final.odb"
 keep   = ["ports", "clock_tree", "pins", "outline", "placement"]
-except = ["FILLER_*", "u_sort_path.u_cancel.held_first_insert*", "spare_86_sdfh",
+except = ["u_sort_path.u_cancel.held_first_insert*", "spare_86_sdfh",
           "_098597_", "_098598_", "_104114_", "_104115_", "_104116_"]
-reason = "Spacers give way to the ECO gates and are filled again. The one register that the ECO adds, held_first_insert, takes the place, clock leaf and scan position of the spare flop spare_86_sdfh under the register's name. The five gates of the old output count cones drive nothing after the ECO and are removed."
+reason = "The one register that the ECO adds, held_first_insert, takes the place, clock leaf and scan position of the spare flop spare_86_sdfh under the register's name. The five gates of the old output count cones drive nothing after the ECO and are removed."
 
 # ---------------------------------------------------------------- ECO size
 # The hand ECO on the routed database adds or moves at most 200 cells

@@ -5,18 +5,11 @@
 # ECO_STEP netlist, edit or fill.
 
 source flow/scripts/setup.tcl
+source flow/scripts/eco_common.tcl
 
 set step $::env(ECO_STEP)
 set work $::env(ECO_WORK)
 file mkdir $work
-
-proc rapla::write_lines {path lines} {
-  set stream [open $path w]
-  foreach line $lines {
-    puts $stream $line
-  }
-  close $stream
-}
 
 proc rapla::is_spacer {inst} {
   return [expr { [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP} }]
@@ -38,7 +31,7 @@ proc rapla::write_netlist {path} {
     set master [$inst getMaster]
     dict set masters [$master getName] $master
     lassign [$inst getLocation] x y
-    puts $stream "I [$inst getName] [$master getName] $x $y [$inst getPlacementStatus] [$inst isDoNotTouch]"
+    puts $stream "I [$inst getName] [$master getName] $x $y"
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
@@ -74,14 +67,6 @@ if { $step == "netlist" } {
 # spare gates taken, new gates made, pins connected, register D pins moved.
 # Gates whose output drives nothing afterwards are removed, back to the
 # registers, ports and macros.
-proc rapla::terms_of {net} {
-  set terms {}
-  foreach iterm [$net getITerms] {
-    lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $terms]
-}
-
 proc rapla::find_net {block name} {
   set net [$block findNet $name]
   if { $net == "NULL" } {
@@ -223,54 +208,14 @@ if { $step == "edit" } {
   global_connect
 
   # ---------------------------------------------------------------- place
-  # Spacers give way around each new gate, in its row and the rows beside
-  # it. Every other instance is locked while the new gates are legalized,
-  # and gets its own status back afterwards.
-  set margin [expr { 2 * $dbu }]
-  set spacers_removed {}
-  foreach inst $new_gates {
-    if { [$inst getPlacementStatus] != "PLACED" || [string match spare_* [$inst getName]] } {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set x1 [expr { $x - $width - $margin }]
-    set y1 [expr { $y - $height }]
-    set x2 [expr { $x + 2 * $width + $margin }]
-    set y2 [expr { $y + 2 * $height }]
-    foreach spacer [$block getInsts] {
-      if { [[$spacer getMaster] getType] != "CORE_SPACER" } {
-        continue
-      }
-      set box [$spacer getBBox]
-      if { [$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2 } {
-        lappend spacers_removed [$spacer getName]
-        odb::dbInst_destroy $spacer
-      }
-    }
-  }
-  rapla::write_lines $work/eco_spacers_removed.txt $spacers_removed
-
-  set statuses [dict create]
   set placed_new {}
-  foreach inst [$block getInsts] {
-    if { [lsearch -exact $new_gates $inst] >= 0 && ![string match spare_* [$inst getName]] } {
+  foreach inst $new_gates {
+    if { [$inst getPlacementStatus] == "PLACED" && ![string match spare_* [$inst getName]] } {
       lappend placed_new $inst
-      continue
-    }
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-    if { [$inst getPlacementStatus] ni {NONE UNPLACED} } {
-      $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if { [dict exists $statuses [$inst getName]] } {
-      $inst setPlacementStatus [dict get $statuses [$inst getName]]
-    }
-  }
-  check_placement -verbose
+  set spacers_removed [rapla::place_new_cells $placed_new]
+  rapla::write_lines $work/eco_spacers_removed.txt $spacers_removed
 
   set places {}
   foreach inst $placed_new {
@@ -282,7 +227,7 @@ if { $step == "edit" } {
   puts "ECO edit: [llength $placed_new] new gates legalized, [llength $spacers_removed] spacers removed"
 
   # ---------------------------------------------------------------- nets
-  # Nets that gained or lost pins, less those of a renamed flop alone
+  # Nets that gained or lost pins
   set route_nets {}
   foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]

@@ -2,7 +2,7 @@
 # eco_revision_count.tcl: cells and clock tree against the base
 # ----------------------------------------------------------------------------
 # Run through ORFS's run target (make eco-count). Fails when more than
-# ECO_COUNT_MAX cells are added or moved, or when the clock tree's cells,
+# ECO_COUNT_MAX logic cells are added or moved, or when the clock tree's cells,
 # places, sinks or wires differ from the base other than by a register
 # that the ECO adds on an existing leaf.
 
@@ -260,17 +260,15 @@ foreach before $base_chains after $eco_chains {
 }
 
 # ---------------------------------------------------------------- report
-set changed 0
-foreach group {logic spacer} {
-  incr changed [dict get $counts added $group]
-  incr changed [dict get $counts moved $group]
-}
+# Spacers are listed but not counted against the limit, as sign-off's
+# cells_added and cells_moved leave them out too
+set changed [expr { [dict get $counts added logic] + [dict get $counts moved logic] }]
 set summary {}
 lappend summary [format "%-8s %6s %6s" cells logic spacer]
 foreach kind {added removed resized moved} {
   lappend summary [format "%-8s %6d %6d" $kind [dict get $counts $kind logic] [dict get $counts $kind spacer]]
 }
-lappend summary "added and moved: $changed, limit $limit"
+lappend summary "logic cells added and moved: $changed, limit $limit"
 lappend summary "clock nets: [dict size $base_clocks] in the base, [dict size $eco_clocks] after the ECO"
 set summary [concat $summary $chain_lines]
 foreach line $joined {
