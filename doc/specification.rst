@@ -1854,13 +1854,14 @@ synthesizes the patched RTL, finds the registers whose next state differs
 adds, copies the changed cones into the database, gives the new register
 the place, clock leaf and scan position of the spare flip-flop
 ``spare_86_sdfh``, legalizes only the new gates and routes only the changed
-nets with every other wire held. On run route-29e5cc9 it added 34 gates,
-renamed one spare flip-flop, removed 5 gates and moved no base cell, and it
-proved the next state of every register against the patched netlist. Its
-routed ECO left 16 corner-spacing markers, four of them against clock
-wires, and stopped, so the ECO revision has no GDS yet and its frozen
-checks, cell budget and sign-off have not been run (run records, section
-2.14).
+nets with every other wire held. Held wires near the changed nets are
+copied as routing obstructions, since the router keeps no corner spacing
+from held wiring otherwise. On the base database of run final-abe327e
+(run eco-a42b6a5) it added 31 cells and removed 6, moved no base cell,
+kept every clock net, place and sink, put the new register at position
+281 of chain 9, and proved the next state of every register against the
+patched netlist. The routed ECO passed in one round with no new checker
+marker (run records, section 2.18).
 
 13 Verification
 ===============
@@ -2122,18 +2123,15 @@ These weaknesses are known and not resolved.
    at run time in its build folder: the edge path line that Icarus Verilog
    rejects is dropped, and the model's OR of a write into the old word is
    replaced by an overwrite, as the macro behaves.
-#. The scan chains are stitched by location, not ordered by clock tree
-   leaf. Shift paths between neighbours on far branches of the tree take
-   most of the hold buffers (section 7.2).
-#. The clock trunk from the north edge to the middle of the strip is the
-   tree builder's own buffered wire, not a trunk of hand-placed buffers.
-#. The routed block is repaired only by threshold swaps between the LVT
-   and SLVT twins of a cell, which leave every wire as it is. A hold miss
-   on a path without an SLVT cell and a slew miss stay, since a buffer or
-   a larger cell needs a detailed route of the routed block, and one of 41
-   nets took 31 minutes and 30 GB for its first pass. Run route-f0ecbbc
-   ends with hold 2.9 ps short at FF, and 3 pins at SS and 23 at FF over
-   the slew limit.
-#. The resizer's long-wire repair may buffer a clock leaf net: in run
-   route-f0ecbbc it clocks ``u_ring_station.ring_out_valid`` through a
-   buffer 74 um away, and that pin's clock slew is 64.8 ps at TT.
+#. The routed block is repaired by threshold swaps and, on scan inputs
+   alone, by hold cells that the routed ECO places and routes (``make
+   hold``). A setup or slew miss that needs a new buffer or a larger cell
+   on a functional net is not repaired after routing.
+#. The routed ECO copies the held wires near the changed nets as routing
+   obstructions, each rectangle alone, so the router keeps more space than
+   the rules need where a wire ends inside a via's enclosure. Its check
+   step confirms every checker marker in its tiles alone, which took 19
+   minutes for the hold stage's nets spread over the block (run records,
+   section 2.17).
+#. The base and ECO revisions' sign-off runs end SIGNOFF OPEN on the rate
+   goal alone, so neither revision is signed off.
