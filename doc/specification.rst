@@ -2135,3 +2135,22 @@ These weaknesses are known and not resolved.
    section 2.17).
 #. The base and ECO revisions' sign-off runs end SIGNOFF OPEN on the rate
    goal alone, so neither revision is signed off.
+
+16 History
+==========
+
+This table lists the releases of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Release
+     - Commit
+     - Content
+   * - 1.0
+     - 74827b4 (tag v1.0)
+     - RTL frozen at commit 530ecf2 with ``MERGE_WAYS`` 8. Base revision from
+       run route-29e5cc9 with the hold stage (run final-abe327e), ECO
+       revision made on it (run eco-a42b6a5). Both end SIGNOFF OPEN on the
+       rate goal, 3013.4 cycles per 1,000 updates against 3000.
