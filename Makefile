@@ -10,7 +10,23 @@ FLOW_HOME      ?= /opt/orfs/flow
 OPENROAD       ?= openroad
 NUM_CORES      ?= 8
 
-WORK_HOME      := build/flow
+# ---------------------------------------------------------------- grades
+# make GRADE=1ghz STAGE (or make 1ghz-STAGE) builds the 1.0 GHz speed grade
+# from flow/config_1ghz.mk in its own folder, GRADE_WORK; without GRADE the
+# 900 MHz block of release 1.0 is built in build/flow.
+GRADE          ?=
+ifeq ($(GRADE),)
+  WORK_HOME    := build/flow
+  FLOW_CONFIG  := flow/config.mk
+  GRADE_INPUTS :=
+else
+  GRADE_WORK   ?= build/flow_$(GRADE)
+  WORK_HOME    := $(GRADE_WORK)
+  FLOW_CONFIG  := flow/config_$(GRADE).mk
+  GRADE_INPUTS  = $(FLOW_CONFIG) constraints/rapla_asm_$(GRADE)_func.sdc
+  GRADE_PLACE   = flow/scripts/slvt_place.tcl flow/scripts/slvt_swap.tcl
+  GRADE_CTS     = flow/scripts/cts_gates.tcl
+endif
 RESULTS        := $(WORK_HOME)/results/asap7/rapla_asm/base
 LOGS           := $(WORK_HOME)/logs/asap7/rapla_asm/base
 REPORTS        := $(WORK_HOME)/reports/asap7/rapla_asm/base
@@ -22,7 +38,7 @@ STAMPS         := $(WORK_HOME)/stamps
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
 ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) \
+                  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(WORK_HOME) \
                   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
                   $(ORFS_ARGS)
 
@@ -39,26 +55,34 @@ endif
 # changed, never for a date: build/ may be older or newer than the checkout.
 # Variables given on make's command line are part of the key too, so a
 # database built by "make route NUM_CORES=8" is built again by "make route".
-FLOW_COMMON    := flow/config.mk flow/scripts/setup.tcl
+FLOW_COMMON     = flow/config.mk flow/scripts/setup.tcl $(GRADE_INPUTS)
 SYNTH_INPUTS    = $(FLOW_COMMON) $(RTL_FILES) flow/scripts/synth.tcl flow/scripts/scan_swap.tcl \
                   constraints/rapla_asm_func.sdc
 FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/scripts/floorplan.tcl flow/scripts/macro_place.tcl \
                   flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/pdn_pins.tcl
 GLOBAL_INPUTS  = $(FLOW_COMMON) flow/scripts/io_place.tcl flow/scripts/global_place_post.tcl \
                   flow/scripts/spare_cells.tcl flow/scripts/scan_stitch.tcl
-PLACE_INPUTS   = $(FLOW_COMMON) flow/scripts/detail_place_post.tcl
+PLACE_INPUTS   = $(FLOW_COMMON) flow/scripts/detail_place_post.tcl $(GRADE_PLACE)
 CTS_INPUTS     = $(FLOW_COMMON) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/scan_order.tcl \
-                  flow/scripts/cts_sram.tcl flow/scripts/cts_arrivals.tcl
+                  flow/scripts/cts_sram.tcl flow/scripts/cts_arrivals.tcl $(GRADE_CTS)
 ROUTE_INPUTS   = $(FLOW_COMMON)
-ECO_INPUTS     = $(FLOW_COMMON) flow/scripts/eco.tcl flow/scripts/cts_arrivals.tcl
+ECO_INPUTS     = $(FLOW_COMMON) flow/scripts/eco.tcl flow/scripts/cts_arrivals.tcl flow/scripts/slvt_swap.tcl
 HOLD_INPUTS    = $(FLOW_COMMON) flow/scripts/hold.tcl flow/scripts/eco_common.tcl flow/scripts/cts_arrivals.tcl \
                   flow/scripts/eco_route.tcl scripts/eco_splice.py mk/eco_route.mk
 FINAL_INPUTS   = $(FLOW_COMMON) flow/scripts/final_report_pre.tcl
 
 TOOL_VERSIONS  := $(shell { yosys -V; $(OPENROAD) -version; } 2>/dev/null | tr -d '\n')
 
+# A trial folder (GRADE_WORK) keeps the keys of the grade's own folder, so
+# that stages copied from there are kept.
+ifeq ($(GRADE),)
+  KEY_ORFS      = $(ORFS)
+else
+  KEY_ORFS      = $(subst WORK_HOME=$(WORK_HOME) ,WORK_HOME=build/flow_$(GRADE) ,$(ORFS))
+endif
+
 # stage_hash STAGE,PREVIOUS,INPUTS
-stage_hash = $(shell { echo "$(TOOL_VERSIONS) $(ORFS) $(MAKEOVERRIDES)"; \
+stage_hash = $(shell { echo "$(TOOL_VERSIONS) $(KEY_ORFS) $(filter-out GRADE_WORK=%,$(MAKEOVERRIDES))"; \
                cat $(STAMPS)/$(2) 2>/dev/null; sha256sum $(3); } | sha256sum | cut -c1-32)
 
 # run_stage STAGE,PREVIOUS,INPUTS,OUTPUT,ORFS_TARGETS[,COMMAND_BEFORE]
@@ -75,7 +99,7 @@ define run_stage
 endef
 
 # ---------------------------------------------------------------- flow stages
-.PHONY: synth floorplan global_place place cts route eco hold final
+.PHONY: synth floorplan global_place place cts grt route eco hold final
 
 synth:
 	$(call run_stage,synth,,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -92,8 +116,19 @@ place: global_place
 cts: place
 	$(call run_stage,cts,place,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,do-cts)
 
+# A grade stops after global routing (make GRADE=1ghz grt) for judging. The
+# 900 MHz build keeps its single route stage, and with it the stage keys of
+# release 1.0.
+grt: cts
+	$(call run_stage,grt,cts,$(ROUTE_INPUTS),$(RESULTS)/5_1_grt.odb,do-5_1_grt)
+
+ifeq ($(GRADE),)
 route: cts
 	$(call run_stage,route,cts,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,do-route)
+else
+route: grt
+	$(call run_stage,route,grt,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+endif
 
 # The ECO reads the router's own database (5_3_fillcell.odb), repairs it
 # by threshold swaps in rounds 0 to ECO_ROUNDS, and writes 5_4_eco.odb.
@@ -121,6 +156,37 @@ hold: eco
 final: hold
 	$(call run_stage,final,hold,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,cp $(RESULTS)/5_5_hold.odb $(RESULTS)/6_1_fill.odb)
 
+# ---------------------------------------------------------------- speed grade
+# make 1ghz-STAGE is make GRADE=1ghz STAGE. Its SDC is made from the 900 MHz
+# one, and make sdc-check fails when the committed copy is stale.
+.PHONY: sdc-1ghz sdc-check
+1ghz-%:
+	$(MAKE) --no-print-directory GRADE=1ghz $*
+
+sdc-1ghz:
+	python3 scripts/grade_sdc.py constraints/rapla_asm_func.sdc 1000 constraints/rapla_asm_1ghz_func.sdc
+
+sdc-check:
+	python3 scripts/grade_sdc.py constraints/rapla_asm_func.sdc 1000 constraints/rapla_asm_1ghz_func.sdc --check
+
+# Setup budget of the 900 MHz base at the grade's period: each path class's
+# worst path split into its parts (scripts/budget_table.py)
+BUDGET_ODB     ?= 6_final.odb
+BUDGET_SPEF    ?= $(RESULTS)/6_final.spef
+BUDGET_SDC     ?= constraints/rapla_asm_1ghz_func.sdc
+BUDGET_OUT     ?= build/budget/$(basename $(notdir $(BUDGET_SDC)))
+BUDGET_SWAP    ?=
+.PHONY: budget budget-selftest
+budget:
+	$(ORFS) RUN_SCRIPT=flow/scripts/budget.tcl RUN_LOG_NAME_STEM=budget_$(notdir $(BUDGET_OUT)) BUDGET_ODB=$(BUDGET_ODB) \
+	  BUDGET_SPEF=$(BUDGET_SPEF) BUDGET_SDC=$(BUDGET_SDC) BUDGET_OUT=$(BUDGET_OUT) BUDGET_WINDOW=100 \
+	  BUDGET_SWAP=$(BUDGET_SWAP) run
+	python3 scripts/budget_table.py $(BUDGET_OUT) | tee $(BUDGET_OUT)/table.txt
+
+# The table's parser on copies of the reports with one fault each
+budget-selftest:
+	python3 scripts/budget_table.py $(BUDGET_OUT) --selftest
+
 # ---------------------------------------------------------------- checks
 .PHONY: ci-flow ci-check check-floorplan signoff-early
 
@@ -147,6 +213,16 @@ check-floorplan:
 # Sign-off's constraint and tap checks on the globally placed database
 signoff-early: global_place
 	signoff run signoff/rapla_asm.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# Each stage's key against its stamp, without running anything
+STAGE_LIST := synth:-:SYNTH floorplan:synth:FLOORPLAN global_place:floorplan:GLOBAL \
+              place:global_place:PLACE cts:place:CTS route:cts:ROUTE eco:route:ECO hold:eco:HOLD final:hold:FINAL
+stage_field = $(word $(2),$(subst :, ,$(1)))
+.PHONY: stage-keys
+stage-keys:
+	@$(foreach stage,$(STAGE_LIST),echo "$(call stage_field,$(stage),1) \
+	  $(call stage_hash,$(call stage_field,$(stage),1),$(subst -,,$(call stage_field,$(stage),2)),$($(call stage_field,$(stage),3)_INPUTS)) \
+	  $$(cat $(STAMPS)/$(call stage_field,$(stage),1) 2>/dev/null)";)
 
 # ---------------------------------------------------------------- housekeeping
 .PHONY: clean-flow

@@ -462,3 +462,219 @@ steady state in section 4.2, the tag widths in section 4.3, the throughput
 limit of 2,000 and the figure of 2,013.4 in sections 4.4 and 4.5, and the
 four node levels in section 11.3. At eight ways the tree has three node
 levels, the sign-off limit is 3,000, and the workload run gives 3,013.4.
+
+6 Speed grade budget
+====================
+
+The setup budget of the 1.0 GHz speed grade (specification, sections 16.1
+to 16.3) was checked by reading and by read-only timing. The reports of
+runs budget-1000, budget-1111 and budget-slvt (build/budget/signoff_1000,
+signoff_1111 and signoff_1000_slvt), the sign-off reports of run
+final-abe327e at 1111 ps, flow/scripts/budget.tcl, scripts/budget_table.py,
+the grade's flow scripts and flow/config_1ghz.mk were read. OpenROAD
+sessions then timed the routed database of final-abe327e with sign-off's
+library views and extracted parasitics, reading the grade's SDC after the
+parasitics as sign-off does. Runs review-ss-1000, review-ss-slvt and
+review-ss-guarded time setup at SS without swaps, with the 3,206 swaps of
+budget-slvt and with the 3,038 of them that keep 20 ps of hold at FF. Runs
+review-ff and review-ff-slvt time hold at FF without and with the 3,206
+swaps. Runs review-gates-tt and review-gates-ss time an in-memory copy of
+the database in which each clock gate drives its registers directly, as
+flow/scripts/cts_gates.tcl intends, with placement parasitics and the
+flow's clock wire model on M5. Their scripts and reports are in
+build/review_1ghz. No flow stage and no sign-off run was made.
+
+This table gives the cases worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 48 7 8 30
+
+   * - ID
+     - Case worked
+     - Outcome
+     - Fix
+     - Run
+   * - SG-1
+     - The targets of section 16.1 were compared with the grade's limits
+       and sign-off configuration. The period, the crossing and reset
+       bounds, the macro powers, the uncertainties, the port budgets, the
+       layers, the drop limit, the cell ceiling and the outline agree. The
+       port register window of 50 ps is sign-off's 5% of the period.
+     - holds
+     - none
+     - ``diff signoff/rapla_asm.limits.toml
+       signoff/rapla_asm_1ghz.limits.toml``
+   * - SG-2
+     - Section 16.1 reuses the 900 MHz netlist because synthesis is said to
+       map for delay without a period target. flow/scripts/synth.tcl passes
+       the SDC's period to ABC, and the synthesis logs show ``-D 1111`` for
+       release 1.0 and ``-D 1000`` for the grade (build/flow_1ghz). The two
+       netlists (``1_2_yosys.v``) are identical byte for byte, so only the
+       stated reason is wrong.
+     - fault
+     - open
+     - open
+   * - SG-3
+     - Section 16.2 gives 13.2 ps at 1111 ps and, at 1000 ps, a worst slack
+       of -97.8 ps, 1,431 failing endpoints and 1,505 within 100 ps of the
+       worst. Sign-off's slack of each endpoint of final-abe327e, taken
+       111 ps lower, gives 1,431 failing endpoints. Run review-ss-1000
+       gives -97.8 ps, 1,431 failing endpoints and 1,506 within 100 ps.
+     - holds
+     - none
+     - review-ss-1000 (ss_1000/ends.txt) and sign-off's slack table of
+       final-abe327e at SS (timing/func/SS/sta.tsv)
+   * - SG-4
+     - Each row of the class table was added up again from its parts. In
+       all three budget tables every row is within 0.5 ps of its slack,
+       the class table of section 16.2 equals that of run budget-1000, and
+       each report without derates times the same pins as the one with
+       them.
+     - holds
+     - none
+     - the ``table.txt`` of budget-1000, budget-1111 and budget-slvt,
+       summed row by row
+   * - SG-5
+     - Port paths are timed against a reference register chosen before the
+       parasitics are read. budget.tcl reads the grade's SDC ahead of
+       ``read_spef``, so the mean clock arrival is measured without the
+       extracted wires, and
+       ``u_block_path.u_read.head_address[13]$_DFFE_PP_/CLK`` (447.6 ps)
+       becomes the reference of every port delay. Sign-off takes
+       ``u_block_path.u_read.beat_data[0][123]$_DFFE_PP_/CLK`` (457.9 ps).
+       The path from ``axi_wready`` to ``_104851__copy_7/ENA`` has -71.4 ps
+       in the class table but -81.7 ps in run review-ss-1000, and 39.6 ps
+       in run budget-1111 against sign-off's 29.3 ps. The path from
+       ``sts_ready`` to ``sts_data[10]$_DFFE_PP_/D`` has 23.1 ps against
+       12.8 ps (134.1 ps against sign-off's 123.8 ps at 1111 ps). Output
+       paths are 10 ps pessimistic instead (``upd_ready`` 368.1 ps against
+       sign-off's 378.4 ps at 1111 ps). After the swaps of budget-slvt the
+       south input has -15.7 ps, not -5.4 ps (review-ss-slvt). Timed as
+       sign-off does, the south input is also the worst clock gate enable,
+       so the -81.4 ps of the unit table and the -71.4 ps of the class
+       table belong to one path.
+     - fault
+     - open
+     - open
+   * - SG-6
+     - The unit table of section 16.2 gives 383 failing endpoints in the
+       write engine and 25 in staging control, run buffer port A, the read
+       engine and the SRAM inputs. The endpoint lists of runs budget-1000
+       and review-ss-1000 both give 385 in the write engine and 23 in the
+       others (12 in staging control, 5 in the read engine, 5 in run buffer
+       port A and 1 SRAM input). The total of 1,431 is right.
+     - fault
+     - open
+     - open
+   * - SG-7
+     - The classes of budget.tcl miss the fanout of the core reset
+       synchronizer. In run review-ss-1000, 22 failing endpoints start at
+       ``u_core_reset.sync_stage2$_DFF_P_/QN``, 17 in the merge leaves and
+       5 in run buffer port A. The worst has -52.0 ps at
+       ``u_sort_path.u_tree.leaf[12].u_leaf.run_end[6]$_SDFFE_PP0P_/D``.
+       The merge leaf class starts only at leaf registers and no class
+       starts at the synchronizer, so the unit table counts these paths as
+       merge tree and port A paths and section 16.3 names no fix for them.
+       With the swaps of budget-slvt they have +34.9 ps (review-ss-slvt).
+     - fault
+     - open
+     - open
+   * - SG-8
+     - The OCV column is already net of reconvergence. The worst block
+       merger path has -97.8 ps with 24.4 ps of reconvergence credit, and
+       -25.2 ps with 6.8 ps of credit once the derates are removed. The
+       72.6 ps of the table is the whole cost of the derates, the loss of
+       17.6 ps of credit included. Section 16.2 says that reconvergence
+       returns 24 to 44 ps of the 52 to 73 ps, which counts the credit a
+       second time. The south input path has no credit at all.
+     - fault
+     - open
+     - open
+   * - SG-9
+     - Section 16.3 says that the gated registers are clocked 36 to 75 ps
+       after the ungated ones on the block merger and tree paths. On the
+       block merger path both registers are gated, the launch behind
+       ``_104859_`` (428.8 ps) and the capture behind ``_104769_``
+       (392.9 ps). On the merge node path both are gated too
+       (``_104802__copy_3``, 478.7 ps, and ``_104800_``, 404.1 ps). On the
+       merge leaf path neither is gated. Its 75.4 ps lie between
+       ``u_sort_path.u_tree.leaf[14].u_leaf.request_class[0]$_SDFF_PP0_``
+       (455.5 ps, ``clkbuf_leaf_58_clk_regs``) and
+       ``u_sort_path.u_tree.leaf[12].u_leaf.position[10]$_SDFFE_PP0P_``
+       (380.1 ps, ``clkbuf_leaf_21_clk_regs``) in the ungated register
+       tree, which cts_gates.tcl does not change. With placement
+       parasitics, 9,922 of the 12,652 ``clk`` registers are gated and
+       trail the ungated ones by 7.2 ps on average (review-gates-ss).
+     - fault
+     - open
+     - open
+   * - SG-10
+     - The 154 ps of the worst enable path are not one gate's delay and
+       tree. The capturing gate ``_104802_`` is clocked at 324.6 ps. The
+       launching register
+       ``u_sort_path.u_tree.node[2].u_node.u_queue.data[62]$_DFFE_PP_``
+       sits behind another copy, ``_104802__copy_3``, whose clock pin is at
+       392.4 ps behind ``delaybuf_1_clk``. That copy's delay and tree take
+       86.3 ps, and 67.8 ps lie between the clock pins of two copies of the
+       same gate.
+     - fault
+     - open
+     - open
+   * - SG-11
+     - flow/scripts/cts_gates.tcl is not part of the grade's flow.
+       flow/config_1ghz.mk sets no ``PRE_CTS_TCL``, so flow/config.mk's
+       cts_pre.tcl stays the hook, and the Makefile's ``CTS_INPUTS`` do not
+       list the script. No flow file names it. The grade's run in
+       build/flow_1ghz, which had reached global placement when this was
+       read, would build the stock tree.
+     - fault
+     - open
+     - open
+   * - SG-12
+     - Gates that drive their registers directly miss the clock slew limit.
+       In run review-gates-tt every gate copy drives its registers with the
+       buffers and dummy loads under it removed and is sized as
+       cts_gates.tcl sizes it (352 ``ICGx5``, 143 ``ICGx3``, 2 ``ICGx2``).
+       Eight of 491 ``clk`` gates then give a clock pin slew over 60 ps at
+       TT, the worst 76.2 ps under ``_104858__copy_8`` (``ICGx5``, 31
+       registers over 30.0 by 51.3 um). At SS the gates lead their
+       registers by 30.4 to 60.7 ps with a median of 37.8 ps, not about
+       35 ps (review-gates-ss). The registers of a copy do not always lie
+       together, since the 17 of ``_104727__copy_2`` span 20.4 by 96.7 um.
+     - fault
+     - open
+     - open
+   * - SG-13
+     - The swap figure of section 16.3 was timed against hold at FF and the
+       SLVT limit. Run review-ff gives a worst hold slack of 1.8 ps, as
+       sign-off did. With the 3,206 swaps of budget-slvt it stays 1.8 ps
+       (review-ff-slvt). The largest loss is 7.2 ps, at
+       ``u_block_path.u_write.axi_wvalid$_SDFF_PP0_/D`` (22.9 to 15.7 ps),
+       and no changed endpoint falls under 9.0 ps. Of the 3,206 cells, 168
+       have less than 20 ps of hold slack at their output at FF and would
+       keep LVT. The other 3,038 give -20.4 ps and 120 failing endpoints
+       (review-ss-guarded) against -20.5 ps and 116 (review-ss-slvt, which
+       repeats budget-slvt). SLVT cells then make up 3,722 of 69,444 cells
+       (5.4%). Hold at TT was not timed.
+     - holds
+     - none
+     - review-ff, review-ff-slvt, review-ss-guarded and review-ss-slvt
+       (ff_base, ff_slvt, ss_1000_guarded and ss_1000_slvt)
+   * - SG-14
+     - SRAM inputs, which are clocked early for hold. In run
+       review-ss-1000 ``u_rdstage_hi.u_macro/ce_in`` has -54.2 ps, with
+       the SRAM clocked at 317.2 ps and the launching register at 454.0 ps.
+       The swaps that keep 20 ps of hold take the SRAM inputs to +35.4 ps
+       (review-ss-guarded). The least SRAM input hold slack at FF, 14.2 ps
+       at ``u_freelist.u_macro/addr_in[4]``, does not change with the
+       swaps. Section 16.3 does not name these paths, but its threshold
+       swaps cover them.
+     - holds
+     - none
+     - review-ss-1000, review-ss-guarded, review-ff and review-ff-slvt
+
+Some points were not checked. Hold at FF and the port register window
+were not timed with the gates driving their registers directly, since the
+copy keeps the tree above the gates, and no tree was built with
+``-clk_nets``. Hold at TT after the swaps was not timed.

@@ -869,7 +869,8 @@ the miss is open.
      - excluded
    * - Block merger faster than one update per cycle
      - Not tried. With passing, it is the change that could meet the
-       limit.
+       limit. It moves the port timing of the frozen RTL, to which the host
+       scheduler and the memory controller are sized.
      - not made at the RTL freeze
    * - Later vertices allowed to pass a chain wait, and no second read of
        read staging in the cycle that ends an entry (run rate3, in a copy
@@ -1996,6 +1997,68 @@ Unit benches of the sort path, the block path and the infrastructure give the
 figures of sections 4.1, 4.6, 8.4 and 11.3. The Murphi models of section 3.7
 check the ordering in the block path.
 
+The sort path's invariants are checked in every run of the testbench by
+checker modules bound into the RTL (tb/rapla_asm_checks.sv), which leave the
+RTL as it is. Each check is armed at the first clock edge after one at which
+its unit's reset was high, so that the power-up contents are never judged,
+and a check that fires stops the run. ``make checks`` runs the twelve
+testbench runs of the base revision, of the ECO revision and of the speed
+grade with the checks bound, and a self-test in which one planted fault for
+each check must fire that check alone. Sign-off's own bench runs do not
+bind them, since sign-off fails a bench that reaches inside the design. The
+checks are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Check
+     - Unit
+     - Rule
+   * - tag_spread
+     - Merge node (7)
+     - The batch fields of all live tags (both children's heads and open
+       tags, the output queue and the node's open tag) lie within four
+       consecutive values modulo 8 (section 4.3).
+   * - queue_fill
+     - Two-entry queues (10)
+     - No push at two entries and no pop when empty.
+   * - leaf_fill
+     - Merge leaf (8)
+     - Queued records and reads in flight are at most four.
+   * - former_group
+     - Run former
+     - The insertion array holds at most eight records, is full exactly when
+       it holds eight or the batch's last record, and holds one at least
+       with the last.
+   * - former_run
+     - Run former
+     - A group being written has one to eight records, its index lies below
+       the count, and its position modulo 8 equals the index.
+   * - size_queue
+     - Pass control
+     - At most four closed batch sizes wait, a final-pass record finds one
+       waiting, and the final count stays below it.
+   * - buffer_reuse
+     - Sort path
+     - A fill of run buffer A or B starts only when every leaf has passed the
+       buffer's owner (batch and pass). The first fill after a reset is not
+       judged.
+   * - bank_fill
+     - Run buffer ports (2)
+     - Every position below the written count has reached its bank since the
+       fill began, the written count stays at or below the issued count, a
+       waiting write is one of the last four issued, and a fill closes only
+       after its last write.
+   * - bank_access
+     - Run buffer ports (2)
+     - No bank is written in a cycle in which a leaf is granted a read of it.
+
+A batch field five to seven ahead of another reads as one to three behind it
+modulo 8, so tag_spread sees such a leaf only while a field between the two
+is live. size_queue checks the storage limit of four sizes, while rule H2
+lets at most two batches wait.
+
 14 Changes to the architecture plan
 ===================================
 
@@ -2061,9 +2124,12 @@ These weaknesses are known and not resolved.
 #. The immediate assertions of the RTL (tag spread in the merge nodes, fill
    invariants in the pass control, the run former and the bank ports) were
    removed, because they fired from a random power-up state before the
-   reset had acted. The tag-spread bound of section 4.3, that the batch
-   fields of live tags differ by at most three, is argued and not proven,
-   and is now unchecked.
+   reset had acted. The checks of section 13 take their place in every
+   testbench run of ``make checks``, armed only once the reset has acted,
+   but not in sign-off's bench runs, gate-level runs or mutant runs. The
+   tag-spread bound of section 4.3 is argued and checked by simulation, not
+   proven, and a leaf five to seven batch fields ahead is seen only while a
+   field between is live.
 #. The throughput figure misses its limit, with 3,013.4 against 3,000 (run
    fn8, section 4.5). The schedule at 8 ways has no slack. Each chain step
    costs the merger a memory round trip (section 4.7), and rule H2 passes
@@ -2072,7 +2138,9 @@ These weaknesses are known and not resolved.
    second chain step in the same final pass would also stall the root.
    Letting later vertices pass a chain wait reached 3,000.244 in a copy of
    the RTL (run rate3), and only a merger that applies two updates in a
-   cycle is left to close the gap.
+   cycle is left to close the gap. Any such merger moves the port timing of
+   the frozen RTL, to which the host scheduler and the memory controller are
+   sized, so it would change the interface as well as the RTL.
 #. The core takes a new configuration only while both paths are idle. A
    commit under continuous traffic waits for a pause in the traffic.
 #. The staging model checks a barrier that counts tokens. The RTL keeps one
@@ -2136,7 +2204,307 @@ These weaknesses are known and not resolved.
 #. The base and ECO revisions' sign-off runs end SIGNOFF OPEN on the rate
    goal alone, so neither revision is signed off.
 
-16 History
+16 Speed grade 1.0 GHz
+=====================
+
+16.1 Targets
+------------
+
+The speed grade ``rapla_asm_1ghz`` serves DDR5-8000 subchannels, which peak
+at 32 bytes per cycle at 1.0 GHz. It is a second layout of the frozen RTL
+(commit 530ecf2) with a 1.000 ns core clock, beside the two 900 MHz
+revisions, which keep their own flow and figures. Its flow configuration is
+flow/config_1ghz.mk, its build folder build/flow_1ghz, and its mission-mode
+constraints are made from the 900 MHz ones by scripts/grade_sdc.py, which
+changes only the ``clk`` period and the crossing and reset bounds. The
+grade's synthesized netlist is byte for byte the 900 MHz one. Synthesis
+passes the period to ABC, but its mapping script sets no delay target. This
+table gives the targets that
+differ from those of the 900 MHz block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - 900 MHz
+     - Speed grade
+   * - ``clk`` period, setup slack at sign-off at least 0
+     - 1111 ps
+     - 1000 ps
+   * - Crossing and reset pin bounds
+     - 1111 ps
+     - 1000 ps
+   * - Macro power for the drop analysis, 256x64, 64x256 and 256x32
+     - 2.0, 3.0 and 1.0 mW
+     - 2.222, 3.333 and 1.111 mW
+   * - Port registers from the mean clock arrival, every corner
+     - 55 ps
+     - 50 ps
+
+Everything else is as at 900 MHz: SS 0.63 V 100 C with 5% OCV, 35 ps setup
+and 8 ps hold uncertainty, hold at FF and TT in ``func`` and ``shift``,
+``ring_clk`` at 5.0 ns and scan shift at 10 ns, the absolute port budgets of
+section 11.2, the 4:1 outline of 45,000 um2 or less with pins on the north
+and south edges, M1 to M7 for signals, at most 25% SLVT cells, 3% static
+drop per rail, 60 ps clock pin slew at TT, at most 100,000 cells, and the
+rate goal of 3000 cycles per 1,000 updates, which the frozen RTL misses by
+13.4 at any clock (section 4.5).
+
+16.2 Setup budget at 1.000 ns
+-----------------------------
+
+The budget starts from the routed base revision of release 1.0 (run
+final-abe327e), timed at SS with sign-off's extracted parasitics under the
+grade's SDC, read after the parasitics as sign-off reads it (``make
+budget``, flow/scripts/budget.tcl, run budget-1000). At 1111 ps its worst
+``clk`` path has 13.2 ps of slack, as sign-off reported (run budget-1111).
+At 1000 ps the worst is -97.8 ps and 1,429 endpoints fail. The 1,505
+endpoints within 100 ps of the worst have 3,294 combinational cells on their
+paths, 4.7% of the 69,429 placed cells. The failing endpoints are in these
+units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit of the endpoint
+     - Endpoints
+     - Worst slack
+   * - Block merger (``u_block_path.u_merge``)
+     - 751
+     - -97.8 ps
+   * - Write engine (``u_block_path.u_write``)
+     - 383
+     - -62.2 ps
+   * - Merge tree (``u_sort_path.u_tree``)
+     - 145
+     - -55.1 ps
+   * - Clock gate enables
+     - 110
+     - -81.4 ps
+   * - Merge tree and run buffer port A, from the core reset synchronizer
+     - 22
+     - -52.0 ps
+   * - Staging control, read engine, SRAM input
+     - 18
+     - -54.2 ps
+
+This table splits the worst path of each class at 1000 ps (all in ps).
+Launch and capture are the clock arrivals at the launching and capturing
+pins, or at the reference register of a port. Skew is launch less capture.
+OCV is the slack that the derates take, found by timing the same path again
+without them. It is the whole cost, with the reconvergence credit of the
+last column already taken off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 8 8 8 8 8 8 8 12
+
+   * - Class
+     - Slack
+     - Launch
+     - Capture
+     - Skew
+     - Clock to output
+     - Cells
+     - Wires
+     - Setup or outside
+     - OCV
+     - Reconver\-gence
+   * - Block merger compare and insert
+     - -97.8
+     - 428.8
+     - 392.9
+     - 35.9
+     - 141.6
+     - 816.8
+     - 70.8
+     - 22.0
+     - 72.6
+     - 24.4
+   * - South input to a clock gate
+     - -81.4
+     - 457.6
+     - 299.2
+     - 158.4
+     - 0
+     - 412.7
+     - 37.8
+     - 47.3 and 390
+     - 59.0
+     - 0
+   * - Clock gate enable from a register
+     - -81.0
+     - 478.7
+     - 324.6
+     - 154.1
+     - 87.9
+     - 727.1
+     - 48.5
+     - 53.4
+     - 62.8
+     - 25.0
+   * - Merge leaf arbitration
+     - -55.1
+     - 455.5
+     - 380.1
+     - 75.4
+     - 142.9
+     - 777.1
+     - 51.1
+     - 17.8
+     - 54.1
+     - 44.4
+   * - SRAM input
+     - -54.2
+     - 454.0
+     - 317.2
+     - 136.8
+     - 72.4
+     - 741.0
+     - 54.2
+     - 50.0
+     - 52.5
+     - 35.5
+   * - Core reset fanout
+     - -52.0
+     - 469.0
+     - 381.7
+     - 87.3
+     - 85.3
+     - 746.7
+     - 113.7
+     - 24.1
+     - 56.8
+     - 40.1
+   * - Merge node compare and pop
+     - -24.9
+     - 478.7
+     - 404.1
+     - 74.6
+     - 87.9
+     - 741.9
+     - 83.5
+     - 26.8
+     - 69.3
+     - 25.0
+   * - North input
+     - 13.2
+     - 457.6
+     - 402.0
+     - 55.6
+     - 0
+     - 354.1
+     - 16.6
+     - 25.5 and 500
+     - 60.6
+     - 0
+   * - SRAM read
+     - 129.6
+     - 357.1
+     - 392.0
+     - -34.9
+     - 239.8
+     - 542.3
+     - 75.0
+     - 23.6
+     - 81.4
+     - 10.4
+   * - Cancel unit compare
+     - 215.5
+     - 467.5
+     - 406.5
+     - 61.0
+     - 70.4
+     - 561.4
+     - 41.7
+     - 25.4
+     - 68.3
+     - 10.4
+   * - North output
+     - 267.1
+     - 449.8
+     - 457.6
+     - -7.8
+     - 95.4
+     - 105.0
+     - 5.2
+     - 500
+     - 9.4
+     - 0
+   * - South output
+     - 299.9
+     - 438.9
+     - 457.6
+     - -18.7
+     - 68.4
+     - 200.6
+     - 24.8
+     - 390
+     - 13.1
+     - 0
+
+Every path carries the 35 ps setup uncertainty besides. Three things stand
+out. Logic takes 700 to 820 ps of the flop-to-flop paths, nearly all of it
+in LVT cells, with weak drivers on wide fanouts (an ``SDFHx1`` driving 12
+loads at 142 ps, a ``BUFx2`` driving 20 at 84 ps). The clock costs more than
+its share. On the worst enable path the gate copy ``_104802__copy_3`` is
+clocked 154 ps before the launching register: 86 ps are the gate and the
+two-level tree under the launching register's own gate, and 68 ps lie
+between the clock pins of two copies of the same gate. On the block merger
+and merge node paths both registers are gated, and their gates' trees
+differ by 36 and 75 ps. On the merge leaf path neither register is gated.
+OCV takes another 52 to 81 ps. Wires are small except on the merge node loop
+(83.5 ps, most of it one 58 ps wire to a select buffer) and the core reset
+fanout (113.7 ps). The worst block merger path also carries an 85 ps hold
+cell at its endpoint, put there by hold repair at 1111 ps.
+
+16.3 Fixes
+----------
+
+Each fix was named with the figure it should give before the first layout
+run of the grade. Section 16.4 gives what the runs measured.
+
+Thresholds. Swapping the 3,206 LVT cells among the 3,294 on the near paths
+to SLVT on final-abe327e, with nothing else changed, takes the worst path
+from -97.8 to -20.5 ps and the failing endpoints from 1,429 to 116 (run
+budget-slvt). That is 5.4% of the cells against the limit of 25%, and the
+worst hold at FF stays at 1.8 ps. The grade swaps in two places by script
+and counts what it swaps: after detailed placement (flow/scripts/slvt_place.tcl),
+every LVT cell on a path under 60 ps of slack with ideal clocks, up to 15%
+of the cells, and after routing the ECO stage's rounds with their own
+targets (up to 20%). A cell whose output has less than 20 ps of hold slack
+keeps LVT, since SLVT on a launch path makes FF hold worse. Timing repair at
+the tree and at global route then works from 1000 ps, so hold cells are no
+longer put on paths that are critical at 1000 ps.
+
+Clock gates. Each gate copy clocks at most 32 registers (section 7.3), yet
+the tree builder gives each gated net a two-level tree of its own, so that
+the gate is clocked ahead of its registers by its own delay and that tree's,
+and gated branches differ by the depth and load of their trees. With the
+tree built on the root nets alone (flow/scripts/cts_gates.tcl) a gate should
+lead its registers by its own delay, about 35 ps at SS, which gives the
+enable paths about 50 ps of the 86 ps above, and the gated branches should
+differ less. Port registers must stay within 50 ps of the mean.
+
+Trunk. The tree builder's trunk is two repeaters from the ``clk`` pin to the
+root at the middle of the strip, 89 ps at SS. Below the root lie up to
+eleven ``BUFx24`` stages to a register. The trunk is common to every
+register, so reconvergence removes its OCV, and a hand-placed trunk on M7
+would shorten it by about 30 ps of insertion without changing the slack of
+a flop-to-flop path. It was not made.
+
+Floorplan. The merge tree's wires are at most 84 ps on its worst path, and
+after the threshold swap its worst paths have +4.7 ps (leaf arbitration) and
++73.8 ps (node loop) at 1000 ps (run budget-slvt). Placing the nodes to the
+data flow and sizing the merge band again was kept for an attempt that the
+runs would call for, and none did.
+
+Hold. Hold cells are counted after repair by the pins they serve: scan
+inputs only, other pins only, or both, as in run record 2.11.
+
+17 History
 ==========
 
 This table lists the releases of the design.
@@ -2149,7 +2517,7 @@ This table lists the releases of the design.
      - Commit
      - Content
    * - 1.0
-     - 74827b4 (tag v1.0)
+     - 74827b4
      - RTL frozen at commit 530ecf2 with ``MERGE_WAYS`` 8. Base revision from
        run route-29e5cc9 with the hold stage (run final-abe327e), ECO
        revision made on it (run eco-a42b6a5). Both end SIGNOFF OPEN on the

@@ -1,16 +1,18 @@
 # ----------------------------------------------------------------------------
 # ci.mk: the test command of continuous integration
 # ----------------------------------------------------------------------------
-# make ci runs the function checks of sign-off, the four-state reset check
-# with its self-test, the flow through global placement with its constraint
-# and floorplan checks, and sign-off's early constraint and tap checks on the
-# placed database. Each step fails the run.
+# make ci runs the function checks of sign-off, the check that the speed
+# grade's SDC is made from the current 900 MHz one, the bench runs of both
+# revisions and of the speed grade with the invariant checks bound and their
+# self-test, the four-state reset check with its self-test, the flow through global placement with its
+# constraint and floorplan checks, and sign-off's early constraint and tap
+# checks on the placed database. Each step fails the run.
 
 CI_CORES ?= 8
 
 .PHONY: ci signoff-function
 
-ci: signoff-function fourstate-selftest ci-flow signoff-early
+ci: signoff-function sdc-check checks fourstate-selftest ci-flow signoff-early
 
 signoff-function:
 	signoff run signoff/rapla_asm.toml --only lock,design,bench,coverage,mutants \

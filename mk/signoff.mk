@@ -12,6 +12,8 @@ ECO_FINAL     := build/flow/results/asap7/rapla_asm/eco
 
 .PHONY: signoff signoff-own signoff-own-eco
 
+# make 1ghz-signoff (GRADE=1ghz) does the same for the speed grade's base.
+ifeq ($(GRADE),)
 signoff: final eco-layout
 	@status=0; \
 	signoff run signoff/rapla_asm.toml --record -j $(SIGNOFF_CORES) || status=1; \
@@ -19,16 +21,25 @@ signoff: final eco-layout
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory signoff-own-eco || status=1; \
 	exit $$status
+else
+signoff: final
+	@status=0; \
+	signoff run signoff/rapla_asm_$(GRADE).toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+endif
 
 # Floorplan, pin, macro, SLVT and scan targets on the final database, the
 # scan shift of the final netlist (fillers, taps and decaps taken out by
 # scan-netlist, whose database is the final one by default), and the
 # four-state reset check
+OWN_SCAN_BUILD = build/scan$(if $(GRADE),_$(GRADE))
 signoff-own:
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
-	{ $(MAKE) --no-print-directory scan-netlist && \
-	  $(MAKE) --no-print-directory scan-shift-selftest NETLIST=$(SCAN_BUILD)/6_final.v; } || status=1; \
+	{ $(MAKE) --no-print-directory scan-netlist SCAN_ODB=$(RESULTS)/6_final.odb SCAN_BUILD=$(OWN_SCAN_BUILD) && \
+	  $(MAKE) --no-print-directory scan-shift-selftest NETLIST=$(OWN_SCAN_BUILD)/6_final.v \
+	    SCAN_BUILD=$(OWN_SCAN_BUILD); } || status=1; \
 	$(MAKE) --no-print-directory fourstate-selftest || status=1; \
 	exit $$status
 

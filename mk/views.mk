@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # views.mk: hand-off views of the base and ECO revisions
 # ----------------------------------------------------------------------------
-# make views builds both revisions, make views-base or views-eco one.
+# make views builds both revisions, make views-base or views-eco one, and
+# make views-1ghz the speed grade's base from its own SDC.
 # VIEWS_RESULTS holds a folder of results for each revision, and VIEWS_BUILD
 # takes the views. Each run starts from an empty revision folder.
 
@@ -10,6 +11,8 @@ VIEWS_CORNERS  := SS TT FF
 VIEWS_RESULTS  ?= build/flow/results/asap7/rapla_asm
 VIEWS_BUILD    ?= build/views
 VIEWS_THREADS  ?= 2
+VIEWS_CONFIG   ?= flow/config.mk
+VIEWS_FUNC_SDC ?= constraints/rapla_asm_func.sdc
 
 views_results   = $(VIEWS_RESULTS)/$*
 views_out       = $(VIEWS_BUILD)/$*
@@ -25,7 +28,7 @@ views_libraries_FF := FAST_LIB_FILES
 # Plain make, not $(MAKE): make -n runs every line that names $(MAKE), and
 # ORFS needs none of the flags given here.
 views_orfs_print = env MAKEFLAGS= make --no-print-directory -s -f $(FLOW_HOME)/Makefile \
-                   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(VIEWS_BUILD)/orfs \
+                   DESIGN_CONFIG=$(VIEWS_CONFIG) WORK_HOME=$(VIEWS_BUILD)/orfs \
                    $(addprefix print-,$(1)) | sed -n 's/^[A-Z_]*: //p' | xargs
 
 # views_step STEP,COMMAND: the command with its output in the step's log
@@ -65,8 +68,9 @@ $(VIEWS_VARIANTS:%=views-%): views-%: views-database-%
 
 # Mode constraints as they are, and the model's without driving cells,
 # which write_timing_model would count into every arc
-	@cp constraints/rapla_asm_func.sdc constraints/rapla_asm_shift.sdc $(views_out)/
-	@sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' constraints/rapla_asm_func.sdc > $(views_model_sdc)
+	@cp $(VIEWS_FUNC_SDC) $(views_out)/rapla_asm_func.sdc
+	@cp constraints/rapla_asm_shift.sdc $(views_out)/
+	@sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $(VIEWS_FUNC_SDC) > $(views_model_sdc)
 	@if grep -n set_driving_cell $(views_model_sdc); then \
 	  echo "views-$*: FAIL, $(views_model_sdc) still sets a driving cell"; exit 1; \
 	fi
@@ -93,7 +97,12 @@ $(VIEWS_VARIANTS:%=views-%): views-%: views-database-%
 	  $(views_session) flow/scripts/views_liberty.tcl) &&) true
 
 	@cat $(VIEWS_CORNERS:%=$(views_work)/clock_arrival_%.txt)
-	@python3 scripts/views_check.py $(views_out) --gds $(views_results)/6_final.gds
+	@python3 scripts/views_check.py $(views_out) --gds $(views_results)/6_final.gds --func-sdc $(VIEWS_FUNC_SDC)
+
+.PHONY: views-1ghz
+views-1ghz:
+	$(MAKE) --no-print-directory views-base VIEWS_RESULTS=build/flow_1ghz/results/asap7/rapla_asm \
+	  VIEWS_BUILD=build/views_1ghz VIEWS_CONFIG=flow/config_1ghz.mk VIEWS_FUNC_SDC=constraints/rapla_asm_1ghz_func.sdc
 
 # ---------------------------------------------------------------- self-test
 # Each fault damages one view of a built revision (VIEWS_SELFTEST) in a

@@ -56,6 +56,12 @@ revision's RTL is given in section 7.1.
 
 The simulator is Verilator 5.046.
 
+The invariant checker tb/rapla_asm_checks.sv was added to the testbench
+folder after the baseline, which gives that folder set another digest. A
+recording of the base revision with it (``record_traces.py
+build/checks/traces/base --plusargs +revision=base``) matched the baseline
+in all twelve runs, so the bound checks leave the port traces as they were.
+
 2 Recording
 ===========
 

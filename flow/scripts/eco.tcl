@@ -35,6 +35,7 @@ if { $round == 0 } {
 }
 source flow/scripts/setup.tcl
 source flow/scripts/cts_arrivals.tcl
+source flow/scripts/slvt_swap.tcl
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
@@ -103,65 +104,8 @@ foreach corner $::env(CORNERS) {
 rapla::report_eco "round $round, $swapped swaps applied"
 
 # ---------------------------------------------------------------- next list
-proc rapla::swappable {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr { ![string match *DFF* $master] && ![string match SDF* $master] &&
-                 ![string match ICG* $master] && ![string match clkbuf* [$inst getName]] &&
-                 ![string match TAP* $master] && ![string match FILL* $master] &&
-                 ![string match DECAP* $master] }]
-}
-
-set slvt 0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master getType] == "CORE" } {
-    incr cells
-    incr slvt [string match *_ASAP7_75t_SL [$master getName]]
-  }
-}
+lassign [rapla::slvt_count] slvt cells
 set room [expr { int($slvt_share * $cells) - $slvt }]
-
-# Output pins on the paths that miss a target, with the instance behind each
-proc rapla::path_outputs {ends} {
-  set outputs [dict create]
-  foreach end $ends {
-    foreach point [get_property $end points] {
-      set pin [get_property $point pin]
-      if { [get_property $pin direction] != "output" } {
-        continue
-      }
-      set cell [get_cells -quiet -of_objects $pin]
-      if { $cell == "" } {
-        continue
-      }
-      set inst [sta::sta_to_db_inst $cell]
-      dict set outputs [$inst getName] [list $inst $pin]
-    }
-  }
-  return $outputs
-}
-
-# Swaps from flavour suffix from to suffix to for the cells on the paths
-# of ends, at most limit, where the output pin's guard_property (the other
-# check's slack) is at least guard
-proc rapla::list_swaps {ends from to guard_property guard limit} {
-  set db [ord::get_db]
-  set swaps {}
-  dict for {name entry} [rapla::path_outputs $ends] {
-    lassign $entry inst pin
-    set master [[$inst getMaster] getName]
-    if { [llength $swaps] >= $limit || ![rapla::swappable $inst] ||
-         ![string match *_ASAP7_75t$from $master] } {
-      continue
-    }
-    set twin [$db findMaster [regsub "${from}\$" $master $to]]
-    if { $twin != "NULL" && [get_property $pin $guard_property] >= $guard } {
-      lappend swaps [list $name [$twin getName]]
-    }
-  }
-  return $swaps
-}
 
 # A search frees the path ends of the one before, so each list is made
 # before the next search.
