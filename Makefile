@@ -216,7 +216,8 @@ signoff-early: global_place
 
 # Each stage's key against its stamp, without running anything
 STAGE_LIST := synth:-:SYNTH floorplan:synth:FLOORPLAN global_place:floorplan:GLOBAL \
-              place:global_place:PLACE cts:place:CTS route:cts:ROUTE eco:route:ECO hold:eco:HOLD final:hold:FINAL
+              place:global_place:PLACE cts:place:CTS $(if $(GRADE),grt:cts:ROUTE route:grt:ROUTE,route:cts:ROUTE) \
+              eco:route:ECO hold:eco:HOLD final:hold:FINAL
 stage_field = $(word $(2),$(subst :, ,$(1)))
 .PHONY: stage-keys
 stage-keys:

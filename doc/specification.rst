@@ -2259,10 +2259,10 @@ final-abe327e), timed at SS with sign-off's extracted parasitics under the
 grade's SDC, read after the parasitics as sign-off reads it (``make
 budget``, flow/scripts/budget.tcl, run budget-1000). At 1111 ps its worst
 ``clk`` path has 13.2 ps of slack, as sign-off reported (run budget-1111).
-At 1000 ps the worst is -97.8 ps and 1,429 endpoints fail. The 1,505
-endpoints within 100 ps of the worst have 3,294 combinational cells on their
-paths, 4.7% of the 69,429 placed cells. The failing endpoints are in these
-units.
+At 1000 ps the worst is -97.8 ps and 1,431 endpoints fail, as sign-off's
+endpoint slacks less 111 ps also give. The 1,505 endpoints within 100 ps of
+the worst have 3,294 combinational cells on their paths, 4.7% of the 69,429
+placed cells. The failing endpoints are in these units.
 
 .. list-table::
    :header-rows: 1
@@ -2275,20 +2275,21 @@ units.
      - 751
      - -97.8 ps
    * - Write engine (``u_block_path.u_write``)
-     - 383
+     - 385
      - -62.2 ps
    * - Merge tree (``u_sort_path.u_tree``)
-     - 145
+     - 162
      - -55.1 ps
    * - Clock gate enables
      - 110
      - -81.4 ps
-   * - Merge tree and run buffer port A, from the core reset synchronizer
-     - 22
-     - -52.0 ps
-   * - Staging control, read engine, SRAM input
-     - 18
+   * - Staging control (12), read engine (5), run buffer port A (5), SRAM
+       input (1)
+     - 23
      - -54.2 ps
+
+Of these, 22 (17 in the merge leaves and the 5 of port A) start at the core
+reset synchronizer, whose fanout is a class of its own below.
 
 This table splits the worst path of each class at 1000 ps (all in ps).
 Launch and capture are the clock arrivals at the launching and capturing
@@ -2468,7 +2469,7 @@ run of the grade. Section 16.4 gives what the runs measured.
 
 Thresholds. Swapping the 3,206 LVT cells among the 3,294 on the near paths
 to SLVT on final-abe327e, with nothing else changed, takes the worst path
-from -97.8 to -20.5 ps and the failing endpoints from 1,429 to 116 (run
+from -97.8 to -20.5 ps and the failing endpoints from 1,431 to 116 (run
 budget-slvt). That is 5.4% of the cells against the limit of 25%, and the
 worst hold at FF stays at 1.8 ps. The grade swaps in two places by script
 and counts what it swaps: after detailed placement (flow/scripts/slvt_place.tcl),

@@ -14,10 +14,12 @@ export PLACE_SLVT_TARGET     = 60
 export PLACE_SLVT_SHARE      = 0.15
 
 # ---------------------------------------------------------------- clock tree
-# Clock gates sized to drive their registers, with the tree built on the
-# root nets alone. CTS_GATE_TREES=1 in the environment gives each gated net
-# a tree of its own, as at 900 MHz.
+# The tree is built on the root nets alone (cts_gates.tcl): a gate of up to
+# CTS_GATE_DIRECT registers drives them itself, a larger one through one
+# buffer. CTS_GATE_TREES=1 in the environment gives each gated net a tree of
+# its own instead, as at 900 MHz.
 CTS_GATE_TREES ?= 0
+export CTS_GATE_DIRECT      ?= 16
 ifeq ($(CTS_GATE_TREES),0)
   export PRE_CTS_TCL         = flow/scripts/cts_gates.tcl
 endif
