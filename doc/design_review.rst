@@ -513,8 +513,8 @@ This table gives the cases worked.
        netlists (``1_2_yosys.v``) are identical byte for byte, so only the
        stated reason is wrong.
      - fault
-     - open
-     - open
+     - Section 16.1 now says that synthesis passes the period to ABC and that its mapping script sets no delay target.
+     - specification, section 16.1
    * - SG-3
      - Section 16.2 gives 13.2 ps at 1111 ps and, at 1000 ps, a worst slack
        of -97.8 ps, 1,431 failing endpoints and 1,505 within 100 ps of the
@@ -555,8 +555,8 @@ This table gives the cases worked.
        so the -81.4 ps of the unit table and the -71.4 ps of the class
        table belong to one path.
      - fault
-     - open
-     - open
+     - budget.tcl reads the SDC after the parasitics, as sign-off does. The south input is then the worst enable path at -81.4 ps, and the north input has 13.2 ps.
+     - budget-1000 (second run)
    * - SG-6
      - The unit table of section 16.2 gives 383 failing endpoints in the
        write engine and 25 in staging control, run buffer port A, the read
@@ -565,8 +565,8 @@ This table gives the cases worked.
        others (12 in staging control, 5 in the read engine, 5 in run buffer
        port A and 1 SRAM input). The total of 1,431 is right.
      - fault
-     - open
-     - open
+     - The unit table takes the counts of review-ss-1000 and sign-off, 1,431 in all.
+     - specification, section 16.2
    * - SG-7
      - The classes of budget.tcl miss the fanout of the core reset
        synchronizer. In run review-ss-1000, 22 failing endpoints start at
@@ -578,8 +578,8 @@ This table gives the cases worked.
        merge tree and port A paths and section 16.3 names no fix for them.
        With the swaps of budget-slvt they have +34.9 ps (review-ss-slvt).
      - fault
-     - open
-     - open
+     - budget.tcl has a class for the core reset fanout (-52.0 ps at 1000 ps, +34.9 ps with the swaps), and the unit table names the 22 endpoints.
+     - budget-1000 and budget-slvt (second runs)
    * - SG-8
      - The OCV column is already net of reconvergence. The worst block
        merger path has -97.8 ps with 24.4 ps of reconvergence credit, and
@@ -589,8 +589,8 @@ This table gives the cases worked.
        returns 24 to 44 ps of the 52 to 73 ps, which counts the credit a
        second time. The south input path has no credit at all.
      - fault
-     - open
-     - open
+     - Section 16.2 says that the OCV column is the whole cost, with the reconvergence credit already taken off.
+     - specification, section 16.2
    * - SG-9
      - Section 16.3 says that the gated registers are clocked 36 to 75 ps
        after the ungated ones on the block merger and tree paths. On the
@@ -607,8 +607,8 @@ This table gives the cases worked.
        parasitics, 9,922 of the 12,652 ``clk`` registers are gated and
        trail the ungated ones by 7.2 ps on average (review-gates-ss).
      - fault
-     - open
-     - open
+     - Section 16.2 gives the gated branches of both registers as the cause on the block merger and merge node paths, and no gating on the leaf path.
+     - specification, section 16.2
    * - SG-10
      - The 154 ps of the worst enable path are not one gate's delay and
        tree. The capturing gate ``_104802_`` is clocked at 324.6 ps. The
@@ -619,8 +619,8 @@ This table gives the cases worked.
        86.3 ps, and 67.8 ps lie between the clock pins of two copies of the
        same gate.
      - fault
-     - open
-     - open
+     - Section 16.2 splits the 154 ps into the gate and tree (86 ps) and the two copies (68 ps).
+     - specification, section 16.2
    * - SG-11
      - flow/scripts/cts_gates.tcl is not part of the grade's flow.
        flow/config_1ghz.mk sets no ``PRE_CTS_TCL``, so flow/config.mk's
@@ -629,8 +629,8 @@ This table gives the cases worked.
        build/flow_1ghz, which had reached global placement when this was
        read, would build the stock tree.
      - fault
-     - open
-     - open
+     - flow/config_1ghz.mk makes cts_gates.tcl the tree hook, and the Makefile lists it among the tree stage inputs.
+     - trials a2 and a3, and the run of record route-1ghz-703670d
    * - SG-12
      - Gates that drive their registers directly miss the clock slew limit.
        In run review-gates-tt every gate copy drives its registers with the
@@ -643,8 +643,8 @@ This table gives the cases worked.
        35 ps (review-gates-ss). The registers of a copy do not always lie
        together, since the 17 of ``_104727__copy_2`` span 20.4 by 96.7 um.
      - fault
-     - open
-     - open
+     - Confirmed by trial a2, which built that tree: 315 clock pins over 60 ps at TT at global route, the worst 93.8 ps. A gate of more than 16 registers now drives them through one BUFx24 (trial a3, 50 pins over 60 ps at global route, the worst 69.4 ps, by a method that gave 54.4 ps on route-29e5cc9 against sign-off's routed 40.1 ps).
+     - a2, a3; sign-off of route-1ghz-703670d for the routed figure
    * - SG-13
      - The swap figure of section 16.3 was timed against hold at FF and the
        SLVT limit. Run review-ff gives a worst hold slack of 1.8 ps, as

@@ -2505,6 +2505,81 @@ runs would call for, and none did.
 Hold. Hold cells are counted after repair by the pins they serve: scan
 inputs only, other pins only, or both, as in run record 2.11.
 
+16.4 Layout attempts
+--------------------
+
+All attempts share one synthesis, floorplan and placement (run
+place-1ghz, the flow of commit 896cb79 with the grade's configuration). The
+placement swap of section 16.3 gave 2,427 cells SLVT (3.8% of 63,138) in
+three passes and took the placed worst slack with ideal clocks from -169.1
+to -14.8 ps. The attempts differ in the clock tree, and each was taken
+through the tree and global routing with its repair. This table gives them
+(placement parasitics after the tree, global routing parasitics after global
+route, all at SS unless named).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure
+     - a1, a tree under each gate
+     - a2, gates drive their registers
+     - a3, one buffer under gates over 16
+   * - Mean register arrival
+     - 447.9 ps
+     - 399.3 ps
+     - 406.1 ps
+   * - Registers from the mean
+     - -24.6 to +30.2 ps
+     - -30.1 to +32.8 ps
+     - -37.6 to +35.4 ps
+   * - Port registers from the mean
+     - -17.8 to +30.2 ps
+     - -22.1 to +23.6 ps
+     - -29.6 to +25.1 ps
+   * - Clock gates ahead of the register mean
+     - 83.8 ps
+     - 37.6 ps
+     - 44.3 ps
+   * - Setup and hold after the tree's repair
+     - -27.9 and +9.7 ps
+     - -29.3 and -18.2 ps
+     - -28.4 and -26.4 ps
+   * - Hold cells: scan inputs only, other pins only, both
+     - 1,814, 1,554, 1
+     - 864, 1,597, 2
+     - 917, 1,706, 4
+   * - Setup after global route repair, overflow
+     - +16.1 ps, 0
+     - +20.1 ps, 0
+     - -0.7 ps (1.4 ps in all), 0
+   * - Clock pins over 60 ps at TT, global routing parasitics
+     - not timed
+     - 315, worst 93.8 ps
+     - 50, worst 69.4 ps
+
+Attempt a2 met the global route target, but an ``ICGx5`` on 28 to 32
+registers leaves their clock pins far over the 60 ps slew limit at TT, so
+it was not routed. Attempt a3 puts one ``BUFx24`` under each of the 352
+gates with more than 16 registers and keeps most of the gain. Its three
+worst nets are buffered gates whose registers span 60 to 113 um. The same
+estimate gave 54.4 ps on route-29e5cc9, where sign-off measured 40.1 ps
+routed, so a3's 69.4 ps was expected to come in near 51 ps. Attempt a1
+reached +16.1 ps at global route, but its database was lost when its folder
+was moved before the run had written it, and it was not run again. Attempt
+a3 is the grade's flow and the run of record (route-1ghz-703670d).
+
+Before repair, a3 had these hold endpoints under the 10 ps margin at FF:
+857 scan inputs, 747 port registers, 1,099 other registers and 56 SRAM
+inputs. A scan input follows the previous register of its chain through a
+wire alone, so any arrival difference between the two is a hold miss. A port
+register sees an outside minimum delay of 0 ps counted from the register
+mean, so a port register clocked after the mean needs delay. The other
+registers miss on short paths across branches of the tree. The scan input
+class halves without the gated trees, whose depths differed between
+neighbouring registers of a chain. That is read from the arrival spreads and
+was not traced path by path.
+
 17 History
 ==========
 
