@@ -157,17 +157,21 @@ final: hold
 	$(call run_stage,final,hold,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,cp $(RESULTS)/5_5_hold.odb $(RESULTS)/6_1_fill.odb)
 
 # ---------------------------------------------------------------- speed grade
-# make 1ghz-STAGE is make GRADE=1ghz STAGE. Its SDC is made from the 900 MHz
-# one, and make sdc-check fails when the committed copy is stale.
+# make 1ghz-STAGE is make GRADE=1ghz STAGE. Its SDCs are made from the
+# 900 MHz ones, and make sdc-check fails when a committed copy is stale.
 .PHONY: sdc-1ghz sdc-check
 1ghz-%:
 	$(MAKE) --no-print-directory GRADE=1ghz $*
 
 sdc-1ghz:
-	python3 scripts/grade_sdc.py constraints/rapla_asm_func.sdc 1000 constraints/rapla_asm_1ghz_func.sdc
+	for mode in func shift; do \
+	  python3 scripts/grade_sdc.py constraints/rapla_asm_$$mode.sdc 1000 constraints/rapla_asm_1ghz_$$mode.sdc || exit 1; \
+	done
 
 sdc-check:
-	python3 scripts/grade_sdc.py constraints/rapla_asm_func.sdc 1000 constraints/rapla_asm_1ghz_func.sdc --check
+	for mode in func shift; do \
+	  python3 scripts/grade_sdc.py constraints/rapla_asm_$$mode.sdc 1000 constraints/rapla_asm_1ghz_$$mode.sdc --check || exit 1; \
+	done
 
 # Setup budget of the 900 MHz base at the grade's period: each path class's
 # worst path split into its parts (scripts/budget_table.py)

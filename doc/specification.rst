@@ -2580,6 +2580,61 @@ class halves without the gated trees, whose depths differed between
 neighbouring registers of a chain. That is read from the arrival spreads and
 was not traced path by path.
 
+16.5 Run of record
+------------------
+
+Run route-1ghz-703670d is trial a3 routed (``make 1ghz-route``, 0 router
+violations after 60 minutes on 8 threads), with the ECO stage's threshold
+rounds (53 cells more to SLVT), the hold stage (3 scan input delay cells)
+and the final report. Sign-off times it as this table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Limit
+     - route-1ghz-703670d
+   * - Setup slack at SS, ``func``
+     - 0 ps
+     - -19.8 ps, 73 endpoints
+   * - Hold slack at FF and TT
+     - 0 ps
+     - +4.5 and +15.1 ps
+   * - Clock insertion (mean register arrival), SS, TT, FF
+     - none
+     - 366.4, 287.7 and 243.5 ps
+   * - Register skew, port registers from the mean
+     - none, 50 ps
+     - 80.1 ps, 43.6 ps
+   * - Clock pin slew at TT
+     - 60 ps
+     - 64.2 ps, 20 pins over
+   * - Static drop, power
+     - 3%
+     - 1.42%, 88.7 mW
+   * - SLVT cells (the floorplan check)
+     - 25%
+     - 2,631 of 66,981 (3.9%)
+   * - Die, utilization
+     - 45,000 um2
+     - 43,301 um2, 52.4%
+
+Of the 73 endpoints that miss setup, 68 lie on the path that applies new
+configuration between batches, from ``u_block_path.u_summary.sts_valid`` to
+``u_cfg_core.cfg_pool_base`` and ``cfg_edge_base``. Its launching register
+hangs on an overloaded branch of the register tree
+(``clkbuf_4_14__f_clk_regs``, 17 loads, 111 ps of slew into
+``clkbuf_leaf_67_clk_regs``) and is clocked 106 ps after the capturing
+registers, and its wires take 256 ps across the die. The other 5 are block
+merger paths at -4.3 ps, which the ECO stage's rounds did not mend.
+The final database meets setup at 1020 ps: timed with the grade's SDC made
+at 1020 ps and sign-off's parasitics it has +0.2 ps (run budget-1020). The
+clock slew misses the limit on the 29 registers of gate ``_104846_``, which
+one ``BUFx24`` drives over 60.6 um (section 16.4). Both misses are in the
+pending list. A tree built again with that branch balanced and such nets
+split between two buffers is the next step. It was not run.
+
 17 History
 ==========
 

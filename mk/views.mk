@@ -13,6 +13,7 @@ VIEWS_BUILD    ?= build/views
 VIEWS_THREADS  ?= 2
 VIEWS_CONFIG   ?= flow/config.mk
 VIEWS_FUNC_SDC ?= constraints/rapla_asm_func.sdc
+VIEWS_SHIFT_SDC ?= constraints/rapla_asm_shift.sdc
 
 views_results   = $(VIEWS_RESULTS)/$*
 views_out       = $(VIEWS_BUILD)/$*
@@ -69,7 +70,7 @@ $(VIEWS_VARIANTS:%=views-%): views-%: views-database-%
 # Mode constraints as they are, and the model's without driving cells,
 # which write_timing_model would count into every arc
 	@cp $(VIEWS_FUNC_SDC) $(views_out)/rapla_asm_func.sdc
-	@cp constraints/rapla_asm_shift.sdc $(views_out)/
+	@cp $(VIEWS_SHIFT_SDC) $(views_out)/rapla_asm_shift.sdc
 	@sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $(VIEWS_FUNC_SDC) > $(views_model_sdc)
 	@if grep -n set_driving_cell $(views_model_sdc); then \
 	  echo "views-$*: FAIL, $(views_model_sdc) still sets a driving cell"; exit 1; \
@@ -97,12 +98,14 @@ $(VIEWS_VARIANTS:%=views-%): views-%: views-database-%
 	  $(views_session) flow/scripts/views_liberty.tcl) &&) true
 
 	@cat $(VIEWS_CORNERS:%=$(views_work)/clock_arrival_%.txt)
-	@python3 scripts/views_check.py $(views_out) --gds $(views_results)/6_final.gds --func-sdc $(VIEWS_FUNC_SDC)
+	@python3 scripts/views_check.py $(views_out) --gds $(views_results)/6_final.gds --func-sdc $(VIEWS_FUNC_SDC) \
+	  --shift-sdc $(VIEWS_SHIFT_SDC)
 
 .PHONY: views-1ghz
 views-1ghz:
 	$(MAKE) --no-print-directory views-base VIEWS_RESULTS=build/flow_1ghz/results/asap7/rapla_asm \
-	  VIEWS_BUILD=build/views_1ghz VIEWS_CONFIG=flow/config_1ghz.mk VIEWS_FUNC_SDC=constraints/rapla_asm_1ghz_func.sdc
+	  VIEWS_BUILD=build/views_1ghz VIEWS_CONFIG=flow/config_1ghz.mk VIEWS_FUNC_SDC=constraints/rapla_asm_1ghz_func.sdc \
+	  VIEWS_SHIFT_SDC=constraints/rapla_asm_1ghz_shift.sdc
 
 # ---------------------------------------------------------------- self-test
 # Each fault damages one view of a built revision (VIEWS_SELFTEST) in a

@@ -151,6 +151,7 @@ def main():
     parser.add_argument("--gds", type=Path, required=True, help="the final GDS that was copied")
     parser.add_argument("--constraints", type=Path, default=Path("constraints"))
     parser.add_argument("--func-sdc", type=Path, help="the mission-mode SDC copied (default: the one in --constraints)")
+    parser.add_argument("--shift-sdc", type=Path, help="the shift-mode SDC copied (default: the one in --constraints)")
     arguments = parser.parse_args()
     folder = arguments.folder
     checks = Checks()
@@ -184,8 +185,9 @@ def main():
     for mode in MODES:
         if f"sdc {mode}" in present:
             source = arguments.constraints / f"{DESIGN}_{mode}.sdc"
-            if mode == "func" and arguments.func_sdc:
-                source = arguments.func_sdc
+            given = arguments.func_sdc if mode == "func" else arguments.shift_sdc
+            if given:
+                source = given
             checks.expect(present[f"sdc {mode}"].read_bytes() == source.read_bytes(), f"sdc {mode}",
                           f"differs from {source}")
 

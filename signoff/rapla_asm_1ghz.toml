@@ -18,7 +18,7 @@ sdc  = ["constraints/rapla_asm_1ghz_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/rapla_asm_shift.sdc"]
+sdc  = ["constraints/rapla_asm_1ghz_shift.sdc"]
 
 # ---------------------------------------------------------------- macros
 [[macro]]
