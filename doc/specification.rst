@@ -2204,8 +2204,13 @@ These weaknesses are known and not resolved.
 #. The base and ECO revisions' sign-off runs end SIGNOFF OPEN on the rate
    goal alone, so neither revision is signed off.
 
+#. The speed grade misses setup at 1000 ps by 19.8 ps and the clock pin
+   slew limit at TT on one buffered gated net (section 16.5). Its port
+   register window (43.6 ps) and hold at FF (+4.5 ps) hold with less
+   margin than at 900 MHz.
+
 16 Speed grade 1.0 GHz
-=====================
+======================
 
 16.1 Targets
 ------------

@@ -26,7 +26,7 @@ rapla_asm_1ghz,die_area_um2,43300.6
 rapla_asm_1ghz,excepted_endpoints,1168
 rapla_asm_1ghz,exceptions,14
 rapla_asm_1ghz,hold_slack_ns,0.004466
-rapla_asm_1ghz,max_delays_ns,2.111
+rapla_asm_1ghz,max_delays_ns,1
 rapla_asm_1ghz,period_ns,1
 rapla_asm_1ghz,power_mw,88.7114
 rapla_asm_1ghz,setup_slack_ns,-0.019816
