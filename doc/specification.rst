@@ -2658,3 +2658,10 @@ This table lists the releases of the design.
        run route-29e5cc9 with the hold stage (run final-abe327e), ECO
        revision made on it (run eco-a42b6a5). Both end SIGNOFF OPEN on the
        rate goal, 3013.4 cycles per 1,000 updates against 3000.
+   * - 1.1
+     - b03630e
+     - The 1.0 GHz speed grade ``rapla_asm_1ghz`` of the same RTL (run
+       route-1ghz-703670d) beside the revisions of release 1.0, whose
+       databases rebuild unchanged. Its sign-off ends SIGNOFF OPEN on setup
+       (-19.8 ps, met at 1020 ps), on the clock pin slew at TT (64.2 ps on
+       20 pins) and on the rate goal.
