@@ -163,15 +163,15 @@ final: hold
 1ghz-%:
 	$(MAKE) --no-print-directory GRADE=1ghz $*
 
+grade_sdcs = for mode in func shift; do \
+  python3 scripts/grade_sdc.py constraints/rapla_asm_$$mode.sdc 1000 constraints/rapla_asm_1ghz_$$mode.sdc $(1) || exit 1; \
+done
+
 sdc-1ghz:
-	for mode in func shift; do \
-	  python3 scripts/grade_sdc.py constraints/rapla_asm_$$mode.sdc 1000 constraints/rapla_asm_1ghz_$$mode.sdc || exit 1; \
-	done
+	$(call grade_sdcs)
 
 sdc-check:
-	for mode in func shift; do \
-	  python3 scripts/grade_sdc.py constraints/rapla_asm_$$mode.sdc 1000 constraints/rapla_asm_1ghz_$$mode.sdc --check || exit 1; \
-	done
+	$(call grade_sdcs,--check)
 
 # Setup budget of the 900 MHz base at the grade's period: each path class's
 # worst path split into its parts (scripts/budget_table.py)

@@ -2,11 +2,12 @@
 # ci.mk: the test command of continuous integration
 # ----------------------------------------------------------------------------
 # make ci runs the function checks of sign-off, the check that the speed
-# grade's SDC is made from the current 900 MHz one, the bench runs of both
-# revisions and of the speed grade with the invariant checks bound and their
-# self-test, the four-state reset check with its self-test, the flow through global placement with its
-# constraint and floorplan checks, and sign-off's early constraint and tap
-# checks on the placed database. Each step fails the run.
+# grade's SDCs are made from the current 900 MHz ones, the bench runs of
+# both revisions and of the speed grade with the invariant checks bound and
+# their self-test, the four-state reset check with its self-test, the flow
+# through global placement with its constraint and floorplan checks, and
+# sign-off's early constraint and tap checks on the placed database. Each
+# step fails the run.
 
 CI_CORES ?= 8
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# grade_sdc.py: mission-mode SDC of a speed grade
+# grade_sdc.py: mode SDCs of a speed grade
 # ----------------------------------------------------------------------------
 # Run as: python3 scripts/grade_sdc.py SOURCE.sdc PERIOD_PS OUTPUT.sdc
 # [--check]. Every core-period figure of the source (the crossing and reset
