@@ -25,7 +25,7 @@ else
   FLOW_CONFIG  := flow/config_$(GRADE).mk
   GRADE_INPUTS  = $(FLOW_CONFIG) constraints/rapla_asm_$(GRADE)_func.sdc
   GRADE_PLACE   = flow/scripts/slvt_place.tcl flow/scripts/slvt_swap.tcl
-  GRADE_CTS     = flow/scripts/cts_gates.tcl
+  GRADE_CTS     = flow/scripts/cts_gates.tcl flow/scripts/cts_post_1ghz.tcl flow/scripts/clock_split.tcl
 endif
 RESULTS        := $(WORK_HOME)/results/asap7/rapla_asm/base
 LOGS           := $(WORK_HOME)/logs/asap7/rapla_asm/base
