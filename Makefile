@@ -81,14 +81,15 @@ else
   KEY_ORFS      = $(subst WORK_HOME=$(WORK_HOME) ,WORK_HOME=build/flow_$(GRADE) ,$(ORFS))
 endif
 
-# stage_hash STAGE,PREVIOUS,INPUTS
-stage_hash = $(shell { echo "$(TOOL_VERSIONS) $(KEY_ORFS) $(filter-out GRADE_WORK=%,$(MAKEOVERRIDES))"; \
+# stage_hash STAGE,PREVIOUS,INPUTS[,SETTINGS]: SETTINGS names make variables
+# of the stage's own commands, such as the grade's ECO rounds
+stage_hash = $(shell { echo "$(TOOL_VERSIONS) $(KEY_ORFS) $(filter-out GRADE_WORK=%,$(MAKEOVERRIDES))$(if $(4), $(4))"; \
                cat $(STAMPS)/$(2) 2>/dev/null; sha256sum $(3); } | sha256sum | cut -c1-32)
 
-# run_stage STAGE,PREVIOUS,INPUTS,OUTPUT,ORFS_TARGETS[,COMMAND_BEFORE]
+# run_stage STAGE,PREVIOUS,INPUTS,OUTPUT,ORFS_TARGETS[,COMMAND_BEFORE[,SETTINGS]]
 define run_stage
 	@mkdir -p $(STAMPS)
-	@hash=$(call stage_hash,$(1),$(2),$(3)); \
+	@hash=$(call stage_hash,$(1),$(2),$(3),$(7)); \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, kept $(4)"; \
 	else \
@@ -132,10 +133,16 @@ endif
 
 # The ECO reads the router's own database (5_3_fillcell.odb), repairs it
 # by threshold swaps in rounds 0 to ECO_ROUNDS, and writes 5_4_eco.odb.
-ECO_ROUNDS     := 2
+# Each round lists the cells of each failing endpoint's worst path, so a
+# swap can bring up the next path of the same endpoint. The grade takes
+# two rounds more: in run a4e, round 2 listed the 5 LVT cells of the one
+# endpoint left at -4.8 ps, which two rounds do not apply. The grade's
+# rounds are part of its ECO stage key.
+ECO_ROUNDS     := $(if $(GRADE),4,2)
+ECO_SETTINGS    = $(if $(GRADE),ECO_ROUNDS=$(ECO_ROUNDS))
 ECO_RUN         = RUN_SCRIPT=flow/scripts/eco.tcl
 eco: route
-	$(call run_stage,eco,route,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(ECO_RUN) ECO_ROUND=$(ECO_ROUNDS) RUN_LOG_NAME_STEM=5_4_eco_$(ECO_ROUNDS) run,for round in $$(seq 0 $$(($(ECO_ROUNDS) - 1))); do $(ORFS) $(ECO_RUN) ECO_ROUND=$$round RUN_LOG_NAME_STEM=5_4_eco_$$round run || exit 1; done)
+	$(call run_stage,eco,route,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(ECO_RUN) ECO_ROUND=$(ECO_ROUNDS) RUN_LOG_NAME_STEM=5_4_eco_$(ECO_ROUNDS) run,for round in $$(seq 0 $$(($(ECO_ROUNDS) - 1))); do $(ORFS) $(ECO_RUN) ECO_ROUND=$$round RUN_LOG_NAME_STEM=5_4_eco_$$round run || exit 1; done,$(ECO_SETTINGS))
 
 # Scan inputs whose hold slack lies under HOLD_SCAN_MARGIN ps after the
 # swaps get a delay cell on their own branch. make eco-route routes the
@@ -226,7 +233,7 @@ stage_field = $(word $(2),$(subst :, ,$(1)))
 .PHONY: stage-keys
 stage-keys:
 	@$(foreach stage,$(STAGE_LIST),echo "$(call stage_field,$(stage),1) \
-	  $(call stage_hash,$(call stage_field,$(stage),1),$(subst -,,$(call stage_field,$(stage),2)),$($(call stage_field,$(stage),3)_INPUTS)) \
+	  $(call stage_hash,$(call stage_field,$(stage),1),$(subst -,,$(call stage_field,$(stage),2)),$($(call stage_field,$(stage),3)_INPUTS),$($(call stage_field,$(stage),3)_SETTINGS)) \
 	  $$(cat $(STAMPS)/$(call stage_field,$(stage),1) 2>/dev/null)";)
 
 # ---------------------------------------------------------------- housekeeping
