@@ -135,10 +135,10 @@ endif
 # by threshold swaps in rounds 0 to ECO_ROUNDS, and writes 5_4_eco.odb.
 # Each round lists the cells of each failing endpoint's worst path, so a
 # swap can bring up the next path of the same endpoint. The grade takes
-# two rounds more: in run a4e, round 2 listed the 5 LVT cells of the one
-# endpoint left at -4.8 ps, which two rounds do not apply. The grade's
-# rounds are part of its ECO stage key.
-ECO_ROUNDS     := $(if $(GRADE),4,2)
+# eight: on trial a4e's routed database, rounds 2 to 8 gave -4.8, -4.6,
+# -3.4, +2.0, +3.2, +3.8 and +3.8 ps, each applying the 5 to 11 swaps of
+# the round before. The grade's rounds are part of its ECO stage key.
+ECO_ROUNDS     := $(if $(GRADE),8,2)
 ECO_SETTINGS    = $(if $(GRADE),ECO_ROUNDS=$(ECO_ROUNDS))
 ECO_RUN         = RUN_SCRIPT=flow/scripts/eco.tcl
 eco: route
