@@ -2204,10 +2204,12 @@ These weaknesses are known and not resolved.
 #. The base and ECO revisions' sign-off runs end SIGNOFF OPEN on the rate
    goal alone, so neither revision is signed off.
 
-#. The speed grade misses setup at 1000 ps by 19.8 ps and the clock pin
-   slew limit at TT on one buffered gated net (section 16.5). Its port
-   register window (43.6 ps) and hold at FF (+4.5 ps) hold with less
-   margin than at 900 MHz.
+#. The speed grade misses the clock pin slew limit at TT on one buffered
+   gated net (68.1 ps on 13 pins, section 16.5). It meets setup
+   at 1000 ps with +6.3 ps, and its hold at FF (+1.0 ps) holds with
+   less margin than at 900 MHz. Its ECO stage reaches setup only in its
+   fifth threshold round, so a small change of placement or tree can
+   leave it a few picoseconds short.
 
 16 Speed grade 1.0 GHz
 ======================
@@ -2480,7 +2482,9 @@ worst hold at FF stays at 1.8 ps. The grade swaps in two places by script
 and counts what it swaps: after detailed placement (flow/scripts/slvt_place.tcl),
 every LVT cell on a path under 60 ps of slack with ideal clocks, up to 15%
 of the cells, and after routing the ECO stage's rounds with their own
-targets (up to 20%). A cell whose output has less than 20 ps of hold slack
+targets (up to 20%), eight rounds for the grade against two at 900 MHz,
+since each round takes only the worst path of each failing endpoint (run
+records, section 2.23). A cell whose output has less than 20 ps of hold slack
 keeps LVT, since SLVT on a launch path makes FF hold worse. Timing repair at
 the tree and at global route then works from 1000 ps, so hold cells are no
 longer put on paths that are critical at 1000 ps.
@@ -2524,44 +2528,53 @@ route, all at SS unless named).
 
 .. list-table::
    :header-rows: 1
-   :widths: 31 23 23 23
+   :widths: 24 19 19 19 19
 
    * - Figure
      - a1, a tree under each gate
      - a2, gates drive their registers
      - a3, one buffer under gates over 16
+     - a4e, branches split, tree delay
    * - Mean register arrival
      - 447.9 ps
      - 399.3 ps
      - 406.1 ps
+     - 409.7 ps
    * - Registers from the mean
      - -24.6 to +30.2 ps
      - -30.1 to +32.8 ps
      - -37.6 to +35.4 ps
+     - -27.2 to +39.1 ps
    * - Port registers from the mean
      - -17.8 to +30.2 ps
      - -22.1 to +23.6 ps
      - -29.6 to +25.1 ps
+     - -11.3 to +22.1 ps
    * - Clock gates ahead of the register mean
      - 83.8 ps
      - 37.6 ps
      - 44.3 ps
+     - 49.8 ps
    * - Setup and hold after the tree's repair
      - -27.9 and +9.7 ps
      - -29.3 and -18.2 ps
      - -28.4 and -26.4 ps
+     - -19.9 and -15.2 ps
    * - Hold cells: scan inputs only, other pins only, both
      - 1,814, 1,554, 1
      - 864, 1,597, 2
      - 917, 1,706, 4
+     - 893, 1,508, 2
    * - Setup after global route repair, overflow
      - +16.1 ps, 0
      - +20.1 ps, 0
      - -0.7 ps (1.4 ps in all), 0
+     - +20.2 ps, 0
    * - Clock pins over 60 ps at TT, global routing parasitics
      - not timed
      - 315, worst 93.8 ps
      - 50, worst 69.4 ps
+     - not timed
 
 Attempt a2 met the global route target, but an ``ICGx5`` on 28 to 32
 registers leaves their clock pins far over the 60 ps slew limit at TT, so
@@ -2572,7 +2585,7 @@ estimate gave 54.4 ps on route-29e5cc9, where sign-off measured 40.1 ps
 routed, so a3's 69.4 ps was expected to come in near 51 ps. Attempt a1
 reached +16.1 ps at global route, but its database was lost when its folder
 was moved before the run had written it, and it was not run again. Attempt
-a3 is the grade's flow and the run of record (route-1ghz-703670d).
+a3 was routed and signed off as run route-1ghz-703670d (section 16.5).
 
 Before repair, a3 had these hold endpoints under the 10 ps margin at FF:
 857 scan inputs, 747 port registers, 1,099 other registers and 56 SRAM
@@ -2585,60 +2598,110 @@ class halves without the gated trees, whose depths differed between
 neighbouring registers of a chain. That is read from the arrival spreads and
 was not traced path by path.
 
+Sign-off of a3 (section 16.5 gives its run) showed three causes in the
+tree. The ungated registers came at a mean of 347.6 ps at SS, the registers
+behind a gate's ``BUFx24`` at 374.8 ps and those driven by their gate at
+360.3 ps, since the tree builder balances the gates' clock pins, not their
+registers, against the ungated registers. The branch buffer
+``clkbuf_4_14__f_clk_regs`` drove 17 leaf buffers over up to 58 um, and its
+registers came at 369.8 ps, against 324.5 to 330.1 ps on the four earliest
+branches of 5 to 9 leaf buffers each. The worst path ran from the first to
+the last. And one gate's ``BUFx24`` drove 29 registers over 60.6 um, the
+clock slew miss. Attempt a4 mends the three at their cause, in the tree
+hook of the grade (flow/scripts/cts_post_1ghz.tcl and clock_split.tcl):
+
+- a branch buffer of more than 8 leaf buffers, or whose leaf buffers spread
+  over more than 80 um, shares them out between copies of itself, each at
+  the centre of its group and fed from the buffer's own input (21 buffers
+  split, 22 added);
+- a gate's registers that are both more than 24 and spread over more than
+  40 um of half perimeter are halved between two ``BUFx24`` (21 gates);
+- one ``BUFx24`` after the root of the ungated register tree brings those
+  registers towards the gated ones.
+
+Of its four trials (run records, section 2.23), the first halved every
+gated group down to 40 um, which left a gate's 17 registers over 113 um
+behind five buffers and long gate wires, 72.9 ps after the mean; halving
+only groups that are both large and wide removed that. With the tree
+delay (a4e) and without it (a4f) the trials reached +20.2 and +20.5 ps at
+global route with no overflow, and a4e's registers spread over -27.2 to
++39.1 ps at SS after the tree's repair against a4f's -36.1 to +44.5 ps
+(port registers -11.3 to +22.1 ps against -28.1 to +27.5 ps). a4e is the
+grade's flow from commit 8bd46b8.
+
 16.5 Run of record
 ------------------
 
-Run route-1ghz-703670d is trial a3 routed (``make 1ghz-route``, 0 router
-violations after 60 minutes on 8 threads), with the ECO stage's threshold
-rounds (53 cells more to SLVT), the hold stage (3 scan input delay cells)
-and the final report. Sign-off times it as this table gives.
+Run clean-1ghz-efe092b is ``make 1ghz-signoff`` in a clean checkout with
+an empty build folder, with the flow of attempt a4e and the ECO stage's
+eight threshold rounds (run records, section 2.24). Sign-off times it as
+this table gives, beside the earlier run route-1ghz-703670d of attempt a3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 18 24 24
 
    * - Figure
      - Limit
+     - clean-1ghz-efe092b
      - route-1ghz-703670d
    * - Setup slack at SS, ``func``
      - 0 ps
+     - +6.3 ps
      - -19.8 ps, 73 endpoints
    * - Hold slack at FF and TT
      - 0 ps
+     - +1.0 and +12.8 ps
      - +4.5 and +15.1 ps
    * - Clock insertion (mean register arrival), SS, TT, FF
      - none
+     - 369.4, 289.8 and 244.9 ps
      - 366.4, 287.7 and 243.5 ps
    * - Register skew, port registers from the mean
      - none, 50 ps
+     - 70.7 ps, 35.9 ps
      - 80.1 ps, 43.6 ps
    * - Clock pin slew at TT
      - 60 ps
+     - 68.1 ps, 13 pins over
      - 64.2 ps, 20 pins over
    * - Static drop, power
      - 3%
+     - 1.42%, 89.0 mW
      - 1.42%, 88.7 mW
    * - SLVT cells (the floorplan check)
      - 25%
+     - 2,702 of 66,859 (4.0%)
      - 2,631 of 66,981 (3.9%)
    * - Die, utilization
      - 45,000 um2
      - 43,301 um2, 52.4%
+     - 43,301 um2, 52.4%
 
-Of the 73 endpoints that miss setup, 68 lie on the path that applies new
-configuration between batches, from ``u_block_path.u_summary.sts_valid`` to
-``u_cfg_core.cfg_pool_base`` and ``cfg_edge_base``. Its launching register
-hangs on an overloaded branch of the register tree
-(``clkbuf_4_14__f_clk_regs``, 17 loads, 111 ps of slew into
-``clkbuf_leaf_67_clk_regs``) and is clocked 106 ps after the capturing
-registers, and its wires take 256 ps across the die. The other 5 are block
-merger paths at -4.3 ps, which the ECO stage's rounds did not mend.
-The final database meets setup at 1020 ps: timed with the grade's SDC made
-at 1020 ps and sign-off's parasitics it has +0.2 ps (run budget-1020). The
-clock slew misses the limit on the 29 registers of gate ``_104846_``, which
-one ``BUFx24`` drives over 60.6 um (section 16.4). Both misses are in the
-pending list. A tree built again with that branch balanced and such nets
-split between two buffers is the next step. It was not run.
+Setup is met. Of a3's misses, the configuration-apply path from
+``u_block_path.u_summary.sts_valid`` to ``u_cfg_core.cfg_pool_base`` and
+``cfg_edge_base`` was launched 106 ps after its capture from the overloaded
+branch ``clkbuf_4_14__f_clk_regs``; with that branch split and the
+ungated tree delayed, its endpoints have +8.7 ps at worst, now from
+``u_block_path.u_summary.desc_fill[2]``. The routed database came out at
+-16.8 ps in the ECO stage's timing, and its eight threshold rounds swapped
+141 cells to SLVT to reach +6.3 ps.
+
+The clock pin slew misses the limit on 13 registers of gate copy
+``_104851__copy_4``, whose ``BUFx24`` drives 32 registers over 37.5 um:
+the tree halves a gate's registers between two buffers only where they are
+both more than 24 and spread over more than 40 um. That buffer in SLVT
+gave 66.9 ps in read-only timing of attempt a4e, so the wire and its 32
+loads set the slew. Trial a5 halves every group of more than 24 registers
+(133 gates with two buffers) and reached +20.5 ps at global route with no
+overflow; it was not routed. The miss is on the pending list with that
+cause.
+
+Run route-1ghz-703670d (attempt a3, commit 703670d) missed setup by 19.8 ps
+on 73 endpoints and met it at 1020 ps (+0.2 ps, run budget-1020), and its
+clock slew missed on the 29 registers of gate ``_104846_``, which one
+``BUFx24`` drove over 60.6 um; section 16.4 gives the causes that attempt
+a4 mends.
 
 17 History
 ==========
