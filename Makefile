@@ -69,6 +69,7 @@ ROUTE_INPUTS   = $(FLOW_COMMON)
 ECO_INPUTS     = $(FLOW_COMMON) flow/scripts/eco.tcl flow/scripts/cts_arrivals.tcl flow/scripts/slvt_swap.tcl
 HOLD_INPUTS    = $(FLOW_COMMON) flow/scripts/hold.tcl flow/scripts/eco_common.tcl flow/scripts/cts_arrivals.tcl \
                   flow/scripts/eco_route.tcl scripts/eco_splice.py mk/eco_route.mk
+SLEW_INPUTS    = $(FLOW_COMMON) flow/scripts/slew_eco.tcl flow/scripts/slvt_swap.tcl
 FINAL_INPUTS   = $(FLOW_COMMON) flow/scripts/final_report_pre.tcl
 
 TOOL_VERSIONS  := $(shell { yosys -V; $(OPENROAD) -version; } 2>/dev/null | tr -d '\n')
@@ -100,7 +101,7 @@ define run_stage
 endef
 
 # ---------------------------------------------------------------- flow stages
-.PHONY: synth floorplan global_place place cts grt route eco hold final
+.PHONY: synth floorplan global_place place cts grt route eco hold slew final
 
 synth:
 	$(call run_stage,synth,,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -157,11 +158,25 @@ HOLD_ROUTE      = $(MAKE) --no-print-directory eco-route ECO_ROUTE_ODB=$(HOLD_WO
 hold: eco
 	$(call run_stage,hold,eco,$(HOLD_INPUTS),$(RESULTS)/5_5_hold.odb,$(HOLD_RUN) HOLD_STEP=fill RUN_LOG_NAME_STEM=5_5_hold_fill run,rm -rf $(HOLD_WORK) && $(ORFS) $(HOLD_RUN) HOLD_STEP=insert RUN_LOG_NAME_STEM=5_5_hold_insert run && $(HOLD_ROUTE))
 
+# The speed grade's slew stage swaps to SLVT the driver of each input pin
+# over SLEW_TARGET ps of slew in the hold stage's extraction, and fails while
+# a pin is over its library limit (flow/scripts/slew_eco.tcl). The 900 MHz
+# revisions have no such stage.
+SLEW_TARGET     := 300
+SLEW_HOLD_GUARD := 20
+SLEW_SETTINGS    = SLEW_TARGET=$(SLEW_TARGET) SLEW_HOLD_GUARD=$(SLEW_HOLD_GUARD)
+SLEW_RUN         = RUN_SCRIPT=flow/scripts/slew_eco.tcl $(SLEW_SETTINGS) SLEW_SPEF=$(HOLD_WORK)/hold.spef
+slew: hold
+	$(call run_stage,slew,hold,$(SLEW_INPUTS),$(RESULTS)/5_6_slew.odb,$(SLEW_RUN) RUN_LOG_NAME_STEM=5_6_slew run,,$(SLEW_SETTINGS))
+
 # The platform has no metal fill, so ORFS's fill step would only copy
-# 5_route.odb to 6_1_fill.odb; the hold stage's database takes that place,
-# and the final report writes 6_final.* from it.
-final: hold
-	$(call run_stage,final,hold,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,cp $(RESULTS)/5_5_hold.odb $(RESULTS)/6_1_fill.odb)
+# 5_route.odb to 6_1_fill.odb; the database of the hold stage (of the slew
+# stage in the speed grade) takes that place, and the final report writes
+# 6_final.* from it.
+FINAL_AFTER     = $(if $(GRADE),slew,hold)
+FINAL_FROM      = $(if $(GRADE),5_6_slew,5_5_hold)
+final: $(FINAL_AFTER)
+	$(call run_stage,final,$(FINAL_AFTER),$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,cp $(RESULTS)/$(FINAL_FROM).odb $(RESULTS)/6_1_fill.odb)
 
 # ---------------------------------------------------------------- speed grade
 # make 1ghz-STAGE is make GRADE=1ghz STAGE. Its SDCs are made from the
@@ -228,7 +243,7 @@ signoff-early: global_place
 # Each stage's key against its stamp, without running anything
 STAGE_LIST := synth:-:SYNTH floorplan:synth:FLOORPLAN global_place:floorplan:GLOBAL \
               place:global_place:PLACE cts:place:CTS $(if $(GRADE),grt:cts:ROUTE route:grt:ROUTE,route:cts:ROUTE) \
-              eco:route:ECO hold:eco:HOLD final:hold:FINAL
+              eco:route:ECO hold:eco:HOLD $(if $(GRADE),slew:hold:SLEW final:slew:FINAL,final:hold:FINAL)
 stage_field = $(word $(2),$(subst :, ,$(1)))
 .PHONY: stage-keys
 stage-keys:
