@@ -643,8 +643,8 @@ This table gives the cases worked.
        35 ps (review-gates-ss). The registers of a copy do not always lie
        together, since the 17 of ``_104727__copy_2`` span 20.4 by 96.7 um.
      - fault
-     - Confirmed by trial a2, which built that tree: 315 clock pins over 60 ps at TT at global route, the worst 93.8 ps. A gate of more than 16 registers now drives them through one BUFx24 (trial a3, 50 pins over 60 ps at global route, the worst 69.4 ps, by a method that gave 54.4 ps on route-29e5cc9 against sign-off's routed 40.1 ps); routed, 64.2 ps on 20 pins under one BUFx24 of 29 registers over 60.6 um. Attempt a4e halves groups of more than 24 registers over more than 40 um; routed, 68.1 ps on 13 pins under one BUFx24 of 32 registers over 37.5 um, still open. Trial a5 halves every group of more than 24 and was judged at global route only.
-     - a2, a3; sign-off of route-1ghz-703670d and of clean-1ghz-efe092b for the routed figures
+     - Confirmed by trial a2, which built that tree: 315 clock pins over 60 ps at TT at global route, the worst 93.8 ps. A gate of more than 16 registers now drives them through one BUFx24 (trial a3, 50 pins over 60 ps at global route, the worst 69.4 ps, by a method that gave 54.4 ps on route-29e5cc9 against sign-off's routed 40.1 ps); routed, 64.2 ps on 20 pins under one BUFx24 of 29 registers over 60.6 um. Attempt a4e halves groups of more than 24 registers over more than 40 um; routed, 68.1 ps on 13 pins under one BUFx24 of 32 registers over 37.5 um. Attempt a5 halves every group of more than 24 registers; routed, 52.2 ps, no pin over 60 ps, closed.
+     - a2, a3; sign-off of route-1ghz-703670d, clean-1ghz-efe092b and clean-1ghz-c7f52e9 for the routed figures
    * - SG-13
      - The swap figure of section 16.3 was timed against hold at FF and the
        SLVT limit. Run review-ff gives a worst hold slack of 1.8 ps, as

@@ -2204,12 +2204,19 @@ These weaknesses are known and not resolved.
 #. The base and ECO revisions' sign-off runs end SIGNOFF OPEN on the rate
    goal alone, so neither revision is signed off.
 
-#. The speed grade misses the clock pin slew limit at TT on one buffered
-   gated net (68.1 ps on 13 pins, section 16.5). It meets setup
-   at 1000 ps with +6.3 ps, and its hold at FF (+1.0 ps) holds with
-   less margin than at 900 MHz. Its ECO stage reaches setup only in its
-   fifth threshold round, so a small change of placement or tree can
-   leave it a few picoseconds short.
+#. The speed grade meets setup at 1000 ps with +12.3 ps and hold at FF
+   with +4.4 ps (section 16.5), less margin than at 900 MHz. Its routed
+   database comes out about 21 ps short in the ECO stage's timing, and
+   the threshold rounds make that up, so a change of placement or tree
+   that leaves more to swap can leave it a few picoseconds short.
+#. In the speed grade, ``place9513/A`` keeps 309.2 ps of signal slew at
+   SS against 320 ps, through an SLVT driver on a routed wire with a
+   2,976 ohm segment; the wire itself is as the router left it. The slew
+   stage's 300 ps target lies 20 ps under the limit, and its extraction
+   and sign-off's gave the same 323.1 ps on this block.
+#. The read-only TT session that judged the grade's clock pin slew ahead
+   of sign-off (run records, section 2.24) is a stand-in used only to set
+   the pending list; it matched sign-off's figure on four databases.
 
 16 Speed grade 1.0 GHz
 ======================
@@ -2528,52 +2535,61 @@ route, all at SS unless named).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 20 16 16 16 16 16
 
    * - Figure
      - a1, a tree under each gate
      - a2, gates drive their registers
      - a3, one buffer under gates over 16
      - a4e, branches split, tree delay
+     - a5, a4e with every gated group over 24 halved
    * - Mean register arrival
      - 447.9 ps
      - 399.3 ps
      - 406.1 ps
      - 409.7 ps
+     - 415.2 ps
    * - Registers from the mean
      - -24.6 to +30.2 ps
      - -30.1 to +32.8 ps
      - -37.6 to +35.4 ps
      - -27.2 to +39.1 ps
+     - -34.2 to +38.7 ps
    * - Port registers from the mean
      - -17.8 to +30.2 ps
      - -22.1 to +23.6 ps
      - -29.6 to +25.1 ps
      - -11.3 to +22.1 ps
+     - -18.2 to +37.8 ps
    * - Clock gates ahead of the register mean
      - 83.8 ps
      - 37.6 ps
      - 44.3 ps
      - 49.8 ps
+     - 56.7 ps
    * - Setup and hold after the tree's repair
      - -27.9 and +9.7 ps
      - -29.3 and -18.2 ps
      - -28.4 and -26.4 ps
      - -19.9 and -15.2 ps
+     - -17.3 and +0.1 ps
    * - Hold cells: scan inputs only, other pins only, both
      - 1,814, 1,554, 1
      - 864, 1,597, 2
      - 917, 1,706, 4
      - 893, 1,508, 2
+     - 993, 1,406, 2
    * - Setup after global route repair, overflow
      - +16.1 ps, 0
      - +20.1 ps, 0
      - -0.7 ps (1.4 ps in all), 0
      - +20.2 ps, 0
+     - +20.5 ps, 0
    * - Clock pins over 60 ps at TT, global routing parasitics
      - not timed
      - 315, worst 93.8 ps
      - 50, worst 69.4 ps
+     - not timed
      - not timed
 
 Attempt a2 met the global route target, but an ``ICGx5`` on 28 to 32
@@ -2629,13 +2645,26 @@ global route with no overflow, and a4e's registers spread over -27.2 to
 (port registers -11.3 to +22.1 ps against -28.1 to +27.5 ps). a4e is the
 grade's flow from commit 8bd46b8.
 
+The clean build of a4e (run clean-1ghz-efe092b, section 16.5) left 13
+clock pins over the slew limit at TT, under one ``BUFx24`` that drove 32
+registers over 37.5 um: a4e's rule kept that group whole, since it spread
+over less than 40 um. Attempt a5 (``CTS_GATE_SPAN`` 0, commit e32b953)
+halves every gated group of more than 24 registers, whatever its span, so
+that 133 gates drive their registers through two buffers, against 21 in
+a4e. At the tree its registers spread a little wider than a4e's and its
+gates lead them by 6.9 ps more, but the tree's repair left no hold miss and
+global routing reached +20.5 ps with no overflow. a5 is the grade's flow
+from commit e32b953.
+
 16.5 Run of record
 ------------------
 
-Run clean-1ghz-efe092b is ``make 1ghz-signoff`` in a clean checkout with
-an empty build folder, with the flow of attempt a4e and the ECO stage's
-eight threshold rounds (run records, section 2.24). Sign-off times it as
-this table gives, beside the earlier run route-1ghz-703670d of attempt a3.
+Run clean-1ghz-c7f52e9 is the grade's run of record: ``make 1ghz-signoff``
+in a clean checkout with an empty build folder, with the flow of attempt
+a5 (commit e32b953) and the slew stage of commit c7f52e9 (run records,
+sections 2.25 and 2.26). Its sign-off ends SIGNOFF OPEN with 27 checks
+passing, and the rate goal alone open. This table gives sign-off's figures
+beside those of the earlier run clean-1ghz-efe092b of attempt a4e.
 
 .. list-table::
    :header-rows: 1
@@ -2643,65 +2672,73 @@ this table gives, beside the earlier run route-1ghz-703670d of attempt a3.
 
    * - Figure
      - Limit
+     - clean-1ghz-c7f52e9
      - clean-1ghz-efe092b
-     - route-1ghz-703670d
    * - Setup slack at SS, ``func``
      - 0 ps
+     - +12.3 ps
      - +6.3 ps
-     - -19.8 ps, 73 endpoints
    * - Hold slack at FF and TT
      - 0 ps
+     - +4.4 and +11.4 ps
      - +1.0 and +12.8 ps
-     - +4.5 and +15.1 ps
    * - Clock insertion (mean register arrival), SS, TT, FF
      - none
+     - 375.3, 293.7 and 247.5 ps
      - 369.4, 289.8 and 244.9 ps
-     - 366.4, 287.7 and 243.5 ps
    * - Register skew, port registers from the mean
      - none, 50 ps
+     - 71.1 ps, 34.0 ps
      - 70.7 ps, 35.9 ps
-     - 80.1 ps, 43.6 ps
    * - Clock pin slew at TT
      - 60 ps
+     - 52.2 ps
      - 68.1 ps, 13 pins over
-     - 64.2 ps, 20 pins over
+   * - Signal slew at SS
+     - 320 ps
+     - 309.2 ps at ``place9513/A``
+     - within the limit
    * - Static drop, power
      - 3%
+     - 1.42%, 89.2 mW
      - 1.42%, 89.0 mW
-     - 1.42%, 88.7 mW
    * - SLVT cells (the floorplan check)
      - 25%
+     - 2,667 of 66,928 (4.0%)
      - 2,702 of 66,859 (4.0%)
-     - 2,631 of 66,981 (3.9%)
    * - Die, utilization
      - 45,000 um2
+     - 43,301 um2, 52.5%
      - 43,301 um2, 52.4%
-     - 43,301 um2, 52.4%
 
-Setup is met. Of a3's misses, the configuration-apply path from
-``u_block_path.u_summary.sts_valid`` to ``u_cfg_core.cfg_pool_base`` and
-``cfg_edge_base`` was launched 106 ps after its capture from the overloaded
-branch ``clkbuf_4_14__f_clk_regs``; with that branch split and the
-ungated tree delayed, its endpoints have +8.7 ps at worst, now from
-``u_block_path.u_summary.desc_fill[2]``. The routed database came out at
--16.8 ps in the ECO stage's timing, and its eight threshold rounds swapped
-141 cells to SLVT to reach +6.3 ps.
+Setup is met with +12.3 ps, and the worst ``clk`` path now runs inside
+leaf 9 of the merge tree, from ``request_class[2]`` to ``next_start[1]``.
+The routed database came out at -21.1 ps in the ECO stage's timing, and
+three threshold rounds (42 swaps) took it to +12.3 ps; rounds 4 to 8 found
+nothing to swap.
 
-The clock pin slew misses the limit on 13 registers of gate copy
-``_104851__copy_4``, whose ``BUFx24`` drives 32 registers over 37.5 um:
-the tree halves a gate's registers between two buffers only where they are
-both more than 24 and spread over more than 40 um. That buffer in SLVT
-gave 66.9 ps in read-only timing of attempt a4e, so the wire and its 32
-loads set the slew. Trial a5 halves every group of more than 24 registers
-(133 gates with two buffers) and reached +20.5 ps at global route with no
-overflow; it was not routed. The miss is on the pending list with that
-cause.
+The clock pin slew is 52.2 ps at TT: with every gated group of more than
+24 registers halved, no ``BUFx24`` drives more than 24 of a gate's
+registers. This closes the miss that three trees had left (a3, 64.2 ps;
+a4e, 68.1 ps), and section 16.4 gives the cause.
 
-Run route-1ghz-703670d (attempt a3, commit 703670d) missed setup by 19.8 ps
-on 73 endpoints and met it at 1020 ps (+0.2 ps, run budget-1020), and its
-clock slew missed on the 29 registers of gate ``_104846_``, which one
-``BUFx24`` drove over 60.6 um; section 16.4 gives the causes that attempt
-a4 mends.
+The first sign-off of the a5 build (run clean-1ghz-e32b953) failed on
+signal slew alone: ``place9513/A`` at 323.1 ps against the library's
+320 ps at SS, at the end of a 36 fF net of a ``ring_clk`` crossing path
+whose routed wire has one segment of 2,976 ohm beside two other nets.
+Timing repair had judged it with global routing parasitics. The grade's
+slew stage (flow/scripts/slew_eco.tcl) now swaps the driver of every input
+pin over 300 ps in the hold stage's extraction to its SLVT twin, which
+leaves the wires as they are; here it swapped ``place9514`` and left
+309.2 ps, 10.8 ps under the limit. A pin that an SLVT driver leaves over
+the limit stops the stage, since a new buffer would need placement and
+routing (section 15).
+
+Run clean-1ghz-efe092b (attempt a4e, flow of commit efe092b) met setup with
++6.3 ps and missed the clock slew at TT with 68.1 ps on 13 pins. Run
+route-1ghz-703670d (attempt a3, commit 703670d) missed setup by 19.8 ps on
+73 endpoints, met it at 1020 ps (+0.2 ps, run budget-1020), and missed the
+clock slew with 64.2 ps on 20 pins.
 
 17 History
 ==========
@@ -2722,9 +2759,10 @@ This table lists the releases of the design.
        revision made on it (run eco-a42b6a5). Both end SIGNOFF OPEN on the
        rate goal, 3013.4 cycles per 1,000 updates against 3000.
    * - 1.1
-     - b03630e
+     - c7f52e9
      - The 1.0 GHz speed grade ``rapla_asm_1ghz`` of the same RTL (run
-       route-1ghz-703670d) beside the revisions of release 1.0, whose
-       databases rebuild unchanged. Its sign-off ends SIGNOFF OPEN on setup
-       (-19.8 ps, met at 1020 ps), on the clock pin slew at TT (64.2 ps on
-       20 pins) and on the rate goal.
+       clean-1ghz-c7f52e9) beside the revisions of release 1.0, whose
+       databases rebuild unchanged. Its sign-off ends SIGNOFF OPEN on the
+       rate goal alone, with setup met by +12.3 ps at 1000 ps. Commit
+       b03630e first held the grade, with run route-1ghz-703670d open on
+       setup and on the clock pin slew at TT.

@@ -20,19 +20,19 @@ rapla_asm_1ghz,bench_chain_cycles_per_kupdate,3205.44
 rapla_asm_1ghz,bench_cycles_per_kupdate,3013.43
 rapla_asm_1ghz,bench_workload_from_ns,3639
 rapla_asm_1ghz,bench_workload_to_ns,28325
-rapla_asm_1ghz,cell_area_um2,10232.8
+rapla_asm_1ghz,cell_area_um2,10278.8
 rapla_asm_1ghz,core_area_um2,43076.6
 rapla_asm_1ghz,die_area_um2,43300.6
 rapla_asm_1ghz,excepted_endpoints,1168
 rapla_asm_1ghz,exceptions,14
-rapla_asm_1ghz,hold_slack_ns,0.001017
+rapla_asm_1ghz,hold_slack_ns,0.004367
 rapla_asm_1ghz,max_delays_ns,1
 rapla_asm_1ghz,period_ns,1
-rapla_asm_1ghz,power_mw,88.9663
-rapla_asm_1ghz,setup_slack_ns,0.006332
+rapla_asm_1ghz,power_mw,89.1863
+rapla_asm_1ghz,setup_slack_ns,0.012315
 rapla_asm_1ghz,synth_cells,62518
 rapla_asm_1ghz,timed_endpoints,57322
-rapla_asm_1ghz,wire_length_um,564508
+rapla_asm_1ghz,wire_length_um,565735
 rapla_asm_eco,bench_chain_cycles_per_kupdate,3201.29
 rapla_asm_eco,bench_cycles_per_kupdate,3013.43
 rapla_asm_eco,bench_workload_from_ns,4001.8
