@@ -138,9 +138,9 @@ endif
 # swap can bring up the next path of the same endpoint. The grade takes
 # eight: on trial a4e's routed database, rounds 2 to 8 gave -4.8, -4.6,
 # -3.4, +2.0, +3.2, +3.8 and +3.8 ps, each applying the 5 to 11 swaps of
-# the round before. The grade's rounds are part of its ECO stage key.
+# the round before. The rounds are part of the ECO stage key.
 ECO_ROUNDS     := $(if $(GRADE),8,2)
-ECO_SETTINGS    = $(if $(GRADE),ECO_ROUNDS=$(ECO_ROUNDS))
+ECO_SETTINGS    = ECO_ROUNDS=$(ECO_ROUNDS)
 ECO_RUN         = RUN_SCRIPT=flow/scripts/eco.tcl
 eco: route
 	$(call run_stage,eco,route,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(ECO_RUN) ECO_ROUND=$(ECO_ROUNDS) RUN_LOG_NAME_STEM=5_4_eco_$(ECO_ROUNDS) run,for round in $$(seq 0 $$(($(ECO_ROUNDS) - 1))); do $(ORFS) $(ECO_RUN) ECO_ROUND=$$round RUN_LOG_NAME_STEM=5_4_eco_$$round run || exit 1; done,$(ECO_SETTINGS))

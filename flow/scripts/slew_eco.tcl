@@ -56,7 +56,6 @@ rapla::report_slew "the hold stage's database"
 set over [rapla::slew_over $target]
 puts "Slew: [llength $over] input pins over $target ps"
 
-set db [ord::get_db]
 set swapped {}
 set refused {}
 foreach entry $over {
@@ -73,9 +72,9 @@ foreach entry $over {
   if { [lsearch -exact $swapped [$inst getName]] >= 0 } {
     continue
   }
-  set twin [$db findMaster [regsub {_L$} $master _SL]]
+  set twin [rapla::slvt_twin $inst _L _SL]
   set hold [get_property $driver slack_min]
-  if { ![rapla::swappable $inst] || ![string match *_ASAP7_75t_L $master] || $twin == "NULL" } {
+  if { $twin == "NULL" } {
     lappend refused "$name ([format %.1f $slew] ps): driver [$inst getName] is $master"
   } elseif { $hold < $guard } {
     lappend refused "$name ([format %.1f $slew] ps): driver [$inst getName] has [format %.1f $hold] ps of hold slack"

@@ -44,20 +44,27 @@ proc rapla::path_outputs {ends} {
   return $outputs
 }
 
+# The twin of inst's master in flavour suffix to, if inst may be swapped
+# and its master has suffix from; NULL otherwise
+proc rapla::slvt_twin {inst from to} {
+  set master [[$inst getMaster] getName]
+  if { ![rapla::swappable $inst] || ![string match *_ASAP7_75t$from $master] } {
+    return NULL
+  }
+  return [[ord::get_db] findMaster [regsub "${from}\$" $master $to]]
+}
+
 # Swaps from flavour suffix from to suffix to for the cells on the paths
 # of ends, at most limit, where the output pin's guard_property (the other
 # check's slack) is at least guard
 proc rapla::list_swaps {ends from to guard_property guard limit} {
-  set db [ord::get_db]
   set swaps {}
   dict for {name entry} [rapla::path_outputs $ends] {
     lassign $entry inst pin
-    set master [[$inst getMaster] getName]
-    if { [llength $swaps] >= $limit || ![rapla::swappable $inst] ||
-         ![string match *_ASAP7_75t$from $master] } {
+    if { [llength $swaps] >= $limit } {
       continue
     }
-    set twin [$db findMaster [regsub "${from}\$" $master $to]]
+    set twin [rapla::slvt_twin $inst $from $to]
     if { $twin != "NULL" && [get_property $pin $guard_property] >= $guard } {
       lappend swaps [list $name [$twin getName]]
     }
