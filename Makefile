@@ -95,7 +95,7 @@ define run_stage
 	  echo "$(1): inputs unchanged, kept $(4)"; \
 	else \
 	  rm -f $(STAMPS)/$(1) && \
-	  $(if $(6),$(6) && )$(ORFS) $(5) && \
+	  $(if $(6),$(6) && )$(STAGE_LOCK) $(ORFS) $(5) && \
 	  echo "$$hash" > $(STAMPS)/$(1); \
 	fi
 endef
@@ -123,6 +123,12 @@ cts: place
 # release 1.0.
 grt: cts
 	$(call run_stage,grt,cts,$(ROUTE_INPUTS),$(RESULTS)/5_1_grt.odb,do-5_1_grt)
+
+# A detailed route takes about 30 GB, so the routes of the 900 MHz block
+# and of the speed grade take ROUTE_LOCK in turn when make signoff builds
+# them side by side. The lock is not part of the stage key.
+ROUTE_LOCK     := build/route.lock
+route: private STAGE_LOCK = mkdir -p $(dir $(ROUTE_LOCK)) && flock $(ROUTE_LOCK)
 
 ifeq ($(GRADE),)
 route: cts

@@ -7,6 +7,8 @@
 # nets keep their wires, clock nets included. The target fails on router
 # violations, on a changed net left open, on a held net whose wiring
 # differs from the input, and on checker markers that the route added.
+# ECO_ROUTE_TOP_LAYER=LAYER keeps the changed nets at or below LAYER, and
+# ECO_ROUTE_METAL=1 keeps M1 as it is (a metal-only ECO).
 
 ECO_ROUTE_ODB     ?=
 ECO_ROUTE_REF     ?=
@@ -19,10 +21,13 @@ ECO_ROUTE_ROUNDS  ?= 4
 ECO_ROUTE_FROM    ?= 1
 ECO_ROUTE_FREE_GB ?= 15
 ECO_ROUTE_WAIT    ?= 30
+ECO_ROUTE_TOP_LAYER ?=
+ECO_ROUTE_METAL   ?=
 
 ECO_ROUTE_ENV      = ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) ECO_ROUTE_ODB=$(ECO_ROUTE_ODB) \
                      ECO_ROUTE_REF=$(ECO_ROUTE_REF) ECO_ROUTE_NETS=$(ECO_ROUTE_NETS) \
-                     ECO_ROUTE_OUT=$(ECO_ROUTE_OUT)
+                     ECO_ROUTE_OUT=$(ECO_ROUTE_OUT) ECO_ROUTE_TOP_LAYER=$(ECO_ROUTE_TOP_LAYER) \
+                     ECO_ROUTE_METAL=$(ECO_ROUTE_METAL)
 ECO_ROUTE_RUN      = $(ORFS) WORK_HOME=$(ECO_ROUTE_WORK) NUM_CORES=$(ECO_ROUTE_CORES) \
                      RUN_SCRIPT=flow/scripts/eco_route.tcl
 

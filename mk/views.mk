@@ -1,12 +1,13 @@
 # ----------------------------------------------------------------------------
 # views.mk: hand-off views of the base and ECO revisions
 # ----------------------------------------------------------------------------
-# make views builds both revisions, make views-base or views-eco one, and
+# make views builds the base, the ECO revision and its metal-only build,
+# make views-base, views-eco or views-eco_metal one, and
 # make views-1ghz the speed grade's base from its own SDC.
 # VIEWS_RESULTS holds a folder of results for each revision, and VIEWS_BUILD
 # takes the views. Each run starts from an empty revision folder.
 
-VIEWS_VARIANTS := base eco
+VIEWS_VARIANTS := base eco eco_metal
 VIEWS_CORNERS  := SS TT FF
 VIEWS_RESULTS  ?= build/flow/results/asap7/rapla_asm
 VIEWS_BUILD    ?= build/views

@@ -6,30 +6,12 @@
 # compare:  $PYTHON_EXE scripts/mask_record.py compare RECORD.txt LAYOUT.gds [--list OUT.txt]
 # selftest: $PYTHON_EXE scripts/mask_record.py selftest RECORD.txt LAYOUT.gds WORK
 #
-# For each GDS layer and datatype the record holds the number of shapes of
-# the flattened layout and a SHA-256 over them, made cell by cell: a cell's
-# hash on a layer covers its own shapes, each as a polygon (boxes and paths
-# are turned into polygons) or as a text with its place, sorted, and each
-# placement of a child cell that has shapes on the layer, as the child's
-# hash with the placement's transformation and array. A cell's name and the
-# file's bytes, which hold dates, take no part, so two writes of one layout
-# give one record, and a cell moved by one grid step changes every layer
-# that the cell has shapes on.
-#
-# Layer names come from the platform's KLayout layer properties and, for
-# the layers that only the technology's layer map names (the die area and
-# the boundary), from that map. A layer that neither names, a shape of another kind, a file with more than one top
-# cell or a record line that cannot be read fails the script.
-#
-# compare exits 0 only if every layer of the record and of the layout has
-# the same count and hash. --list writes the layers that differ, one a line,
-# as the changed-mask list; with --list the exit status is 0 whatever
-# differs, and 1 only for a fault.
-#
-# selftest compares the layout with the record (it must match), then a copy
-# with one cell placement moved by one placement site (it must not), then a
-# copy with one shape on a layer that the layer properties do not name (the
-# record must refuse it).
+# A layer's drawing hash is made cell by cell over shapes and placements,
+# never over the file's bytes, which hold the write date, and its mask hash
+# over the merged polygons of the flattened layer. A via added inside a pin
+# changes the drawing of M1 but not its mask. A cell moved by one site
+# changes both on every layer it has shapes on. A layer that the kit's layer
+# files do not name fails the record.
 
 import argparse
 import hashlib
@@ -47,6 +29,7 @@ LAYER_PROPERTIES = os.path.join(FLOW_HOME, "platforms/asap7/KLayout/asap7.lyp")
 LAYER_TECHNOLOGY = os.path.join(FLOW_HOME, "platforms/asap7/KLayout/asap7.lyt")
 HEADER = "# mask record, made by scripts/mask_record.py write from {source}"
 SITE_DBU = 216  # one placement site, 0.054 um at 0.25 nm a unit
+LAYOUTS = {}
 
 
 def fail(message):
@@ -81,16 +64,19 @@ def shape_text(shape, where):
     fail(f"{where}: a shape of a kind that the record does not take ({shape})")
 
 
-def record(path):
-    """{(layer, datatype): (name, count, hash)} of the layout in path"""
+def record(path, masks=None):
+    """{(layer, datatype): [name, count, hash, polygons, mask hash]} of the layout
+    in path; the mask figures only for the layers in masks (all if None)"""
     if not os.path.isfile(path):
         fail(f"{path} does not exist")
     names = layer_names()
-    layout = kdb.Layout()
-    try:
-        layout.read(path)
-    except RuntimeError as error:
-        fail(f"cannot read {path}: {error}")
+    if path not in LAYOUTS:
+        LAYOUTS[path] = kdb.Layout()
+        try:
+            LAYOUTS[path].read(path)
+        except RuntimeError as error:
+            fail(f"cannot read {path}: {error}")
+    layout = LAYOUTS[path]
     tops = layout.top_cells()
     if len(tops) != 1:
         fail(f"{path} has {len(tops)} top cells, not one")
@@ -134,17 +120,27 @@ def record(path):
         key = layers[index]
         if key in out:
             fail(f"{path}: layer {key[0]}/{key[1]} appears twice")
-        out[key] = (names[key], count, digest)
+        polygons, mask = None, None
+        if masks is None or key in masks:
+            polygons, mask = merged(tops[0], index)
+        out[key] = [names[key], count, digest, polygons, mask]
     return out
+
+
+def merged(top, index):
+    region = kdb.Region(top.begin_shapes_rec(index))
+    region.merge()
+    lines = sorted(str(polygon) for polygon in region.each())
+    return len(lines), hashlib.sha256("\n".join(lines).encode()).hexdigest()
 
 
 def write(path, entries, source):
     with open(path, "w") as stream:
         stream.write(HEADER.format(source=source) + "\n")
-        stream.write("# layer/datatype name shapes sha256\n")
+        stream.write("# layer/datatype name shapes drawing_sha256 mask_polygons mask_sha256\n")
         for key in sorted(entries):
-            name, count, digest = entries[key]
-            stream.write(f"{key[0]}/{key[1]} {name} {count} {digest}\n")
+            name, count, digest, polygons, mask = entries[key]
+            stream.write(f"{key[0]}/{key[1]} {name} {count} {digest} {polygons} {mask}\n")
 
 
 def read(path):
@@ -157,45 +153,57 @@ def read(path):
     for number, line in enumerate(lines, 1):
         if line.startswith("#"):
             continue
-        match = re.fullmatch(r"(\d+)/(\d+) (\S+) (\d+) ([0-9a-f]{64})", line)
+        match = re.fullmatch(r"(\d+)/(\d+) (\S+) (\d+) ([0-9a-f]{64}) (\d+) ([0-9a-f]{64})", line)
         if not match:
             fail(f"{path}:{number}: unread line '{line}'")
-        entries[(int(match.group(1)), int(match.group(2)))] = (match.group(3), int(match.group(4)), match.group(5))
+        entries[(int(match.group(1)), int(match.group(2)))] = [match.group(3), int(match.group(4)), match.group(5),
+                                                               int(match.group(6)), match.group(7)]
     if not entries:
         fail(f"{path} holds no layer")
     return entries
 
 
 def differences(old, new):
-    """[(key, name, what)] of the layers that differ"""
+    """[(key, name, what, mask)] of the layers whose drawing differs; mask is
+    True where the merged mask differs too"""
     changed = []
     for key in sorted(set(old) | set(new)):
         if key not in new:
-            changed.append((key, old[key][0], f"removed ({old[key][1]} shapes in the record)"))
+            changed.append((key, old[key][0], f"removed ({old[key][1]} shapes in the record)", True))
         elif key not in old:
-            changed.append((key, new[key][0], f"added ({new[key][1]} shapes)"))
-        elif old[key][1:] != new[key][1:]:
-            changed.append((key, new[key][0], f"changed, {old[key][1]} shapes in the record, {new[key][1]} now"))
+            changed.append((key, new[key][0], f"added ({new[key][1]} shapes)", True))
+        elif old[key][1:3] != new[key][1:3]:
+            mask = old[key][3:5] != new[key][3:5]
+            what = (f"mask changed, {old[key][3]} polygons in the record, {new[key][3]} now" if mask else
+                    f"drawing changed ({old[key][1]} shapes in the record, {new[key][1]} now), mask the same")
+            changed.append((key, new[key][0], what, mask))
     return changed
 
 
+# Without a list, any layer that differs fails; with one, the list is the
+# changed-mask list and only a fault fails
 def compare(record_path, layout_path, list_path=None):
     old = read(record_path)
-    new = record(layout_path)
+    drawings = record(layout_path, masks=set())
+    differ = {key for key in drawings if key not in old or old[key][1:3] != drawings[key][1:3]}
+    new = record(layout_path, masks=differ) if differ else drawings
     changed = differences(old, new)
-    for key, name, what in changed:
+    for key, name, what, _ in changed:
         print(f"mask_record: {key[0]}/{key[1]} {name} {what}")
     if list_path:
         with open(list_path, "w") as stream:
-            stream.write(f"# layers of {os.path.basename(layout_path)} that differ from the record "
+            stream.write(f"# masks of {os.path.basename(layout_path)} that differ from the record "
                          f"{os.path.basename(record_path)}, made by scripts/mask_record.py compare\n")
-            for key, name, what in changed:
-                stream.write(f"{key[0]}/{key[1]} {name} {what}\n")
-    same = len(set(old) & set(new)) - sum(1 for key, _, what in changed if what.startswith("changed"))
-    print(f"mask_record: {len(old)} layers in the record, {same} the same, {len(changed)} differ")
-    return not changed
+            for key, name, what, mask in changed:
+                if mask:
+                    stream.write(f"{key[0]}/{key[1]} {name} {what}\n")
+    masks = sum(1 for *_, mask in changed if mask)
+    print(f"mask_record: {len(old)} layers in the record, {len(changed)} drawings and {masks} masks differ")
+    return masks == 0 if list_path else not changed
 
 
+# The layout must match; a copy with one cell moved and a copy with an
+# unnamed layer must not
 def selftest(record_path, layout_path, work):
     os.makedirs(work, exist_ok=True)
     status = True
@@ -218,11 +226,21 @@ def selftest(record_path, layout_path, work):
     moved_path = os.path.join(work, "moved_cell.gds")
     layout.write(moved_path)
     print(f"mask_record: selftest: one placement of {moved} moved by one site in {moved_path}")
-    if compare(record_path, moved_path):
-        print("mask_record: selftest FAIL, the copy with a moved cell matches the record")
+    if compare(record_path, moved_path) or compare(record_path, moved_path, os.path.join(work, "moved_masks.txt")):
+        print("mask_record: selftest FAIL, the copy with a moved cell matches the record in drawing or mask")
         status = False
     else:
-        print("mask_record: selftest: the copy with a moved cell does not match the record")
+        print("mask_record: selftest: the copy with a moved cell differs from the record in drawing and mask")
+    inside_path = os.path.join(work, "inside_box.gds")
+    write_inside_box(layout_path, inside_path)
+    if compare(record_path, inside_path):
+        print("mask_record: selftest FAIL, the copy with a box inside an M1 shape matches the record's drawing")
+        status = False
+    elif not compare(record_path, inside_path, os.path.join(work, "inside_masks.txt")):
+        print("mask_record: selftest FAIL, a box inside an M1 shape changes the M1 mask")
+        status = False
+    else:
+        print("mask_record: selftest: a box inside an M1 shape changes the drawing, not the mask")
     top.shapes(layout.layer(999, 0)).insert(kdb.Box(0, 0, 100, 100))
     unknown_path = os.path.join(work, "unknown_layer.gds")
     layout.write(unknown_path)
@@ -241,6 +259,22 @@ def selftest(record_path, layout_path, work):
     else:
         print("mask_record: selftest: a layer that the layer properties do not name is refused")
     return status
+
+
+# A copy with one M1 box drawn inside an M1 box of a placed cell
+def write_inside_box(layout_path, path):
+    layout = kdb.Layout()
+    layout.read(layout_path)
+    top = layout.top_cells()[0]
+    metal = layout.find_layer(19, 0)
+    for inst in top.each_inst():
+        for shape in layout.cell(inst.cell_index).shapes(metal).each():
+            if shape.is_box() and shape.box.width() > 4 and shape.box.height() > 4:
+                box = shape.box.enlarged(-2, -2).transformed(inst.cell_inst.trans)
+                top.shapes(metal).insert(box)
+                layout.write(path)
+                return
+    fail("selftest: no M1 box in a placed cell")
 
 
 def main():

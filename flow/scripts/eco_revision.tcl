@@ -11,50 +11,6 @@ set step $::env(ECO_STEP)
 set work $::env(ECO_WORK)
 file mkdir $work
 
-proc rapla::is_spacer {inst} {
-  return [expr { [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP} }]
-}
-
-# Instances, pins, ports and masters as lines for scripts/eco_cones.py
-proc rapla::write_netlist {path} {
-  set block [ord::get_db_block]
-  set stream [open $path w]
-  puts $stream "U [$block getDbUnitsPerMicron]"
-  foreach library $::env(LIB_FILES) {
-    puts $stream "L $library"
-  }
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    if { [rapla::is_spacer $inst] } {
-      continue
-    }
-    set master [$inst getMaster]
-    dict set masters [$master getName] $master
-    lassign [$inst getLocation] x y
-    puts $stream "I [$inst getName] [$master getName] $x $y"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-        puts $stream "C [$inst getName] [[$iterm getMTerm] getName] [$net getName]"
-      }
-    }
-  }
-  dict for {name master} $masters {
-    foreach mterm [$master getMTerms] {
-      if { [$mterm getSigType] ni {POWER GROUND} } {
-        puts $stream "T $name [$mterm getName] [$mterm getIoType]"
-      }
-    }
-  }
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if { $net != "NULL" } {
-      puts $stream "B [$bterm getName] [$net getName] [$bterm getIoType]"
-    }
-  }
-  close $stream
-}
-
 # ---------------------------------------------------------------- netlist
 if { $step == "netlist" } {
   read_db $::env(ECO_BASE_ODB)
@@ -67,22 +23,6 @@ if { $step == "netlist" } {
 # spare gates taken, new gates made, pins connected, register D pins moved.
 # Gates whose output drives nothing afterwards are removed, back to the
 # registers, ports and macros.
-proc rapla::find_net {block name} {
-  set net [$block findNet $name]
-  if { $net == "NULL" } {
-    utl::error FLW 930 "ECO plan: net $name is not in the database"
-  }
-  return $net
-}
-
-proc rapla::find_inst {block name} {
-  set inst [$block findInst $name]
-  if { $inst == "NULL" } {
-    utl::error FLW 931 "ECO plan: instance $name is not in the database"
-  }
-  return $inst
-}
-
 proc rapla::is_removable {inst} {
   set master [$inst getMaster]
   return [expr { [$master getType] == "CORE" && ![$master isSequential] && ![$inst isDoNotTouch]

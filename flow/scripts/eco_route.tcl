@@ -90,86 +90,6 @@ proc rapla::pin_shapes {master} {
   return $shapes
 }
 
-# Shapes of a wire: {via VIA X Y} and {rect LAYER X1 Y1 X2 Y2}
-# The path iterator gives segments and vias but skips the router's patches
-# (RECT), and the decoder cannot return a patch in Tcl. Each patch's offsets
-# are therefore read from the wire's raw data, in order, and placed at the
-# decoder's point on the decoder's layer.
-namespace eval rapla {
-  variable paths   [odb::dbWirePathItr]
-  variable path    [odb::dbWirePath]
-  variable piece   [odb::dbWirePathShape]
-  variable decoder [odb::dbWireDecoder]
-}
-
-proc rapla::wire_shapes {wire} {
-  variable paths
-  variable path
-  variable piece
-  variable decoder
-  set shapes {}
-  $paths begin $wire
-  while { [$paths getNextPath $path] } {
-    while { [$paths getNextShape $piece] } {
-      set shape [$piece cget -shape]
-      if { [$shape isVia] } {
-        set via [$shape getTechVia]
-        if { $via == "NULL" } {
-          set via [$shape getVia]
-        }
-        lappend shapes [list via $via {*}[$shape getViaXY]]
-      } else {
-        set box [$shape getBox]
-        lappend shapes [list rect [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-
-  set patches {}
-  set layer ""
-  set point {}
-  $decoder begin $wire
-  while { 1 } {
-    set opcode [$decoder next]
-    if { $opcode == $::odb::dbWireDecoder_END_DECODE } {
-      break
-    } elseif { $opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
-                             $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE] } {
-      set layer [$decoder getLayer]
-    } elseif { $opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT] } {
-      set point [lrange [$decoder getPoint] 0 1]
-    } elseif { $opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA] } {
-      set via [expr { $opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia] }]
-      set layer [expr { [$layer getName] == [[$via getBottomLayer] getName]
-                        ? [$via getTopLayer] : [$via getBottomLayer] }]
-    } elseif { $opcode == $::odb::dbWireDecoder_RECT } {
-      lappend patches [list $layer {*}$point]
-    }
-  }
-
-  # Raw opcode 0x0e is a patch, its four offsets in the data from there on
-  set index 0
-  set count [$wire length]
-  foreach patch $patches {
-    while { $index < $count && ([$wire getOpcode $index] & 0x1f) != 0x0e } {
-      incr index
-    }
-    if { $index + 3 >= $count } {
-      error "ECO route: patches of net [[$wire getNet] getName] not found in its wire data"
-    }
-    lassign $patch layer x y
-    set offsets {}
-    foreach offset {0 1 2 3} {
-      lappend offsets [$wire getData [expr { $index + $offset }]]
-    }
-    lassign $offsets dx1 dy1 dx2 dy2
-    lappend shapes [list rect $layer [expr { $x + $dx1 }] [expr { $y + $dy1 }] \
-                      [expr { $x + $dx2 }] [expr { $y + $dy2 }]]
-    incr index
-  }
-  return $shapes
-}
-
 # Pins of a net that its wire does not join to the first pin. Shapes that
 # touch on one layer are joined, and so are the boxes of one via.
 proc rapla::loose_terms {net} {
@@ -464,6 +384,50 @@ if { $step == "route" } {
   read_def $work/eco_input.def
   set block [ord::get_db_block]
 
+  # A metal-only ECO (ECO_ROUTE_METAL) keeps M1 as it is: every new via lies
+  # inside its pin (via in pin on M1), and where an old via's M1 pad reached
+  # past its pin, the pad stays as an M1 patch of the pin's present net.
+  set metal [expr { [info exists ::env(ECO_ROUTE_METAL)] && $::env(ECO_ROUTE_METAL) != "" }]
+  set patches {}
+  if { $metal } {
+    set pin_boxes {}
+    foreach name [rapla::read_names $nets_out] {
+      foreach iterm [[$block findNet $name] getITerms] {
+        foreach geometry [$iterm getGeometries] {
+          lassign $geometry layer rect
+          if { [$layer getRoutingLevel] == 1 } {
+            lappend pin_boxes [list $iterm [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+          }
+        }
+      }
+    }
+    set vias 0
+    foreach name [rapla::read_names $nets_out] {
+      set wire [[$block findNet $name] getWire]
+      if { $wire == "NULL" } {
+        continue
+      }
+      foreach shape [rapla::wire_shapes $wire] {
+        lassign $shape kind via x y
+        if { $kind != "via" || [[$via getBottomLayer] getRoutingLevel] != 1 } {
+          continue
+        }
+        incr vias
+        lassign [rapla::shape_box $shape [$via getBottomLayer]] px1 py1 px2 py2
+        foreach entry $pin_boxes {
+          lassign $entry iterm x1 y1 x2 y2
+          if { $px1 < $x2 && $x1 < $px2 && $py1 < $y2 && $y1 < $py2 } {
+            if { ![rapla::pad_inside $iterm $via $x $y] } {
+              lappend patches [list $iterm [$via getBottomLayer] $px1 $py1 $px2 $py2]
+            }
+            break
+          }
+        }
+      }
+    }
+    puts "ECO route: $vias old vias onto pins, [llength $patches] of their M1 pads past their pins kept as patches"
+  }
+
   # Changed nets cleared
   set changed [dict create]
   foreach name [rapla::read_names $nets_out] {
@@ -549,8 +513,13 @@ if { $step == "route" } {
   }
   puts "ECO route: $held nets held as special wiring of $boxes shapes, $copies of them near the changed nets copied as obstructions"
 
-  # Global and detailed route of the changed nets
+  # Global and detailed route of the changed nets. A metal-only ECO keeps
+  # them at or below ECO_ROUTE_TOP_LAYER, so that the masks above stay.
   source $::env(FASTROUTE_TCL)
+  if { [info exists ::env(ECO_ROUTE_TOP_LAYER)] && $::env(ECO_ROUTE_TOP_LAYER) != "" } {
+    set layers $::env(MIN_ROUTING_LAYER)-$::env(ECO_ROUTE_TOP_LAYER)
+    set_routing_layers -signal $layers -clock $layers
+  }
   global_route -allow_congestion -verbose
   set arguments [list -output_drc $scratch.drc -verbose 1]
   foreach {name flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
@@ -563,6 +532,14 @@ if { $step == "route" } {
   detailed_route {*}$arguments
   set violations [drt::detailed_route_num_drvs]
   puts "ECO route: $violations violations after detailed route"
+
+  # Kept M1 patches into their nets' wires. The router does not see them,
+  # since an obstruction on a pin of the same net reads as a short; the
+  # checker's markers on the spliced block judge them.
+  foreach entry $patches {
+    lassign $entry iterm layer x1 y1 x2 y2
+    rapla::append_patch [$iterm getNet] $layer $x1 $y1 $x2 $y2
+  }
 
   write_db $scratch.odb
   write_def $scratch.def
