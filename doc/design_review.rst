@@ -678,3 +678,143 @@ Some points were not checked. Hold at FF and the port register window
 were not timed with the gates driving their registers directly, since the
 copy keeps the tree above the gates, and no tree was built with
 ``-clk_nets``. Hold at TT after the swaps was not timed.
+
+7 Metal-only ECO build
+======================
+
+The plan's section on the metal-only ECO revision (specification, section
+17) was reviewed once by reading, against the requirements, the rest of
+the plan and the block as built at release 1.1, across ordinary operation,
+mode changes and budgets. Two faults were shown, and the plan was fixed
+for both. This table gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ME-1
+     - The start database was to be the base rebuilt from the committed
+       files, and the masks compared between that rebuild and the
+       metal-only build. The wafers are made from release 1.0's GDS,
+       which no record tied to the rebuild: the run of record was
+       assembled across commits (route at 29e5cc9, hold at abe327e), and
+       one rerun from identical inputs gave a placement database that
+       differed in bytes. If the rebuild differs in one place or wire, the
+       new masks are drawn against a layout that was never made, and
+       sign-off's frozen check, which compares with its own start, cannot
+       see it.
+     - high
+     - A layer-by-layer record of release 1.0's base GDS is committed with
+       its generator (runs/mask_record_final_abe327e.txt,
+       scripts/mask_record.py). The metal-only stage starts only from a
+       base that matches it on every layer, and the changed masks are
+       listed against it.
+     - runs/mask_record_final_abe327e.txt and its self-test (run mask-49885f4); the start check of every metal run; the base rebuild, run rebuild-49885f4, which matched the record on all 42 layers
+   * - ME-2
+     - The fallback made the all-layer build the delivered ECO revision if
+       the spares could not meet the limits. The rate goal is one of those
+       limits and is missed by the RTL that both builds share (3013.4
+       against 3000), so the fallback always fired.
+     - high
+     - The fallback is judged on every limit but the rate goal, which
+       stands as a pending row of ``rapla_asm_eco_metal`` with the ECO
+       revision's figure and cause.
+     - pending row ``rapla_asm_eco_metal:goals``; sign-off of run metal-82818b7
+
+The spare plan (specification, section 17.2) was then checked by reading, by a reviewer
+who had no part in it, against the RTL, the patch, the base database as a
+text netlist, the first trial build (run metal-a1) and read-only timing of
+that build with the flow's extraction. This table gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - M1 changes. In run metal-a1, which routed the 18 changed nets again
+       from scratch on M2 and M3, 31 vias from M1 to M2 were added and 24
+       removed. Each via's M1 pad is 18 by 22 nm on pin bars 18 nm wide,
+       and 13 new and 9 removed pads reach past their pins, so the merged
+       M1 of the base and the trial differ in 22 polygons (0.0042 um2).
+     - high
+     - Two routes were tried. Every new via held inside its pin, with the
+       old pads that reached past their pins kept as M1 patches, left 13
+       router violations (run metal-a4). The patches alone take the M1
+       change to 13 polygons of 0.0024 um2 (run metal-a5, the stage's
+       route). The miss stays on the pending list, and the specification,
+       section 17.4, gives the base changes that would avoid it. The mask
+       record now judges a mask by the merged polygons of its layer.
+     - runs metal-a4, metal-a5 and metal-82818b7; the stage's mask list; sign-off's frozen layer M1, pending
+   * - SP-2
+     - Routing a changed net again from scratch removes its old wires above
+       M3. In run metal-a1 ``_051654_`` lost an M4 segment,
+       ``spare_86_low`` M4 and M5 segments and ``spare_86_sdfh_scan`` an M4
+       segment, so V3, M4, V4 and M5 changed (9, 18, 2 and 3 shapes).
+     - high
+     - Keeping the old wires, cut beside the pins that left them, was
+       tried in three forms and left 6 to 11 new checker markers (run
+       metal-a3), so the changed nets are still routed again. V3 to M5 are
+       listed among the changed masks, and sign-off holds V5 and above.
+     - runs metal-a3 and metal-82818b7; sign-off's frozen layers
+   * - SP-3
+     - The goal that holds added, removed, resized and moved cells to 0
+       fails on the rename of ``spare_86_sdfh`` to ``held_first_insert``:
+       sign-off counts it as one cell added and one removed, whatever the
+       exceptions say (the all-layer ECO's sign-off counted 31 and 6).
+     - medium
+     - The spare flop keeps its instance name. The stage's proof reads the
+       edited netlist with the flop under the register's name, and the
+       integration notes give the name.
+     - sign-off of run metal-82818b7, goal ``eco_base_cells_changed``
+   * - SP-4
+     - Timing only the three changed registers' paths misses other
+       endpoints of the 18 changed nets (``held_op``'s D pin, the
+       ``u_output.tail[0]`` D pin, three cones of the held-valid logic and
+       the scan inputs of ``count[1]``, ``data[43]`` and
+       ``spare_89_sdfh``). In the reviewer's timing of run metal-a1 all
+       of them pass.
+     - low
+     - Sign-off times every endpoint at SS, TT and FF in both modes; the
+       committed path excerpts add the worst path through the new emit
+       condition.
+     - sign-off of run metal-82818b7; runs/metal_82818b7_paths.txt
+   * - SP-5
+     - The draft section had a wrong count (141 spares left in the cluster
+       for 142), a garbled sentence on the spread groups, a reference to a
+       section that did not exist, the section number of the history, and
+       claimed M2 and M3 only.
+     - low
+     - Section 17 corrected.
+     - none
+   * - SP-6
+     - After the mask check failed, the final database and GDS stayed in
+       the folder that the sign-off configuration reads, and the change
+       file's header referred the reader to the specification.
+     - low
+     - A failed mask check moves the final files aside; the header was
+       reworded.
+     - the stage's make file
+
+The reviewer also checked, and found sound: every base net of the plan and
+its polarity, traced in the netlist; the two identities for every register
+value, also by 20,000 random trials of the edited netlist with the
+libraries' functions (no mismatch); the register's master, place,
+orientation, clock leaf (``clknet_leaf_93_clk_regs``, ungated) and chain
+position (281 of chain 9), its lack of a reset, matching the RTL, and that
+``held_valid`` masks its unknown value after reset; the spares taken, their
+distances and the spares left. In that review's timing with the flow's
+extraction, setup at ``count[1]`` went from +522.5 to +475.1 ps at SS, the
+new register's D pin had +532.1 ps, and its hold at FF was +28.8 ps from
+``u_input.data[0]`` and +39.7 ps on its own loop. The reviewer did not run
+sign-off, gate-level simulation, the scan shift or the four-state check,
+and did not time the ``ring_clk`` paths.

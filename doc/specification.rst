@@ -2214,6 +2214,26 @@ These weaknesses are known and not resolved.
    2,976 ohm segment; the wire itself is as the router left it. The slew
    stage's 300 ps target lies 20 ps under the limit, and its extraction
    and sign-off's gave the same 323.1 ps on this block.
+#. The speed grade's worst ``clk`` setup path (+12.3 ps, run
+   clean-1ghz-c7f52e9) runs inside one merge leaf, from
+   ``leaf[9].u_leaf.request_class[2]`` to ``leaf[9].u_leaf.next_start[1]``,
+   yet its two registers hang under different second-level clock branches
+   (``clkbuf_2_3_0_clk_regs`` and ``clkbuf_2_2_0_clk_regs``). At SS the
+   capture clock arrives 62 ps ahead of the launch, of which reconvergence
+   gives back 33 ps, and the launching SDFHx1 drives 17 loads at 240 ps of
+   slew, 160 ps from clock to output. The loop registers of a leaf belong
+   under one branch, and a register of such fanout is sized or duplicated
+   before routing. Neither is done in the grade's flow.
+#. The metal-only ECO revision (section 17) changes the M1 mask in 13
+   polygons of 0.0024 um2, where the router placed new vias at the ends of
+   18 nm pin bars, so it needs an M1 mask as well as V1 to M5. It also
+   changes V3 to M5 where the old wires of three changed nets above M3 are
+   removed, since the changed nets are routed again in full; a route that
+   kept the old wires left new checker markers (run metal-a3).
+#. The routed ECO's metal form keeps each old via pad that reached past
+   its pin as an M1 patch that the router does not see, and the checker's
+   markers on the spliced block judge it; in run metal-82818b7 none was
+   new.
 #. The read-only TT session that judged the grade's clock pin slew ahead
    of sign-off (run records, section 2.24) is a stand-in used only to set
    the pending list; it matched sign-off's figure on four databases.
@@ -2740,7 +2760,279 @@ route-1ghz-703670d (attempt a3, commit 703670d) missed setup by 19.8 ps on
 73 endpoints, met it at 1020 ps (+0.2 ps, run budget-1020), and missed the
 clock slew with 64.2 ps on 20 pins.
 
-17 History
+17 Metal-only ECO revision
+==========================
+
+The base revision tapes out without the change of section 12. Once the
+host confirms rule H4, the ECO revision is made on the base's silicon with
+new metal and via masks only. This second build of the ECO revision,
+``rapla_asm_eco_metal``, is made from the spare cells of section 6.6 on the
+final database of release 1.0's base (run final-abe327e), with the RTL,
+bench expectations and limits of the ECO revision. The all-layer build of
+section 12 stays buildable with its figures, and the rate goal is open for
+both builds, as for every level (section 4.5).
+
+Every instance of the base keeps its name, master, place and orientation:
+logic cells, spare cells, tie cells, taps, fillers and macros. No cell is
+added, removed, resized, moved or swapped to another threshold voltage. A
+base gate that drives nothing after the change keeps its place with its
+output open, hold is repaired only with spare buffers, and setup only by
+the choice of spares and of routing layers.
+
+17.1 Mask record
+----------------
+
+The wafers of the base are made from the GDS of run final-abe327e. Its
+record, runs/mask_record_final_abe327e.txt, gives two figures for each GDS
+layer and datatype (scripts/mask_record.py). The drawing figure is the
+shape count of the flattened layout with a SHA-256 made cell by cell over
+shapes and placements. The mask figure is the count and SHA-256 of the
+merged polygons of the flattened layer, which is what a mask holds. The
+file's bytes, which carry dates, take no part. A via added inside a pin
+changes the M1 drawing but not the M1 mask, and a cell moved by one site
+changes both. The record holds 42 layers.
+
+The metal-only build starts only from a base whose GDS matches the record
+in drawing and mask on every layer, and its changed masks are listed
+against the record. A layer below M1 with another mask fails the stage.
+A rebuild of the base from a clean checkout of commit 49885f4 (run
+rebuild-49885f4) gave the databases of final-abe327e byte for byte at the
+flow's eight threads, and its GDS matches the record on all 42 layers
+(run records, section 2.27).
+
+17.2 Spare plan
+---------------
+
+The base netlist already carries most of the signals that the change
+needs. The output queue's push, ``held_close | token_emit``, is one net
+(``_051654_``, the AO32 ``_098595_``) that feeds only the next-state cones
+of ``u_output.count[0]`` and ``count[1]``, and the key compare ends in one
+OR3 whose output is high when the held and next keys differ. The two
+registers of the change's cone that hold ``held_valid`` and ``held_op``
+give both polarities, and ``~step`` and ``~next_op`` exist as nets.
+
+Two identities keep the change small. ``held_close`` and ``token_emit`` are
+never high together, and while push is high ``held_close`` equals
+``held_valid``. The new push of the output queue,
+``held_emit | token_emit``, is therefore
+``push & ~(held_valid & held_first_insert & ~held_op)`` for every register
+value, reachable or not, and only the two pins that read push move to it.
+``held_start`` is built as the RTL gives it,
+``step & ~(held_valid & same_key)``. This table gives the gates and the
+base nets they read. The register holds ``held_first_insert`` itself, and
+its QN pin gives the inverse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 36 38
+
+   * - Gate
+     - Type
+     - Function
+     - Inputs
+   * - ``push_n``
+     - INV
+     - ``~push``
+     - ``_051654_``
+   * - ``insert_only``
+     - NOR2
+     - ``held_first_insert & ~held_op``
+     - ``spare_86_sdfh_scan`` (QN), ``held_op``
+   * - ``push_kept``
+     - AOI22
+     - ``push & ~(held_valid & insert_only)``, to ``_098597_/A`` and ``_104114_/A2``
+     - ``push_n`` on A1 and A2, ``_051580_`` (``held_valid``), ``insert_only``
+   * - ``same_held``
+     - NOR2
+     - ``held_valid & same_key``
+     - ``_012664_`` (``~held_valid``), ``_051652_`` (keys differ)
+   * - ``start``
+     - NOR2
+     - ``held_start``
+     - ``_055182_`` (``~step``), ``same_held``
+   * - ``start_n``
+     - INV
+     - ``~held_start``
+     - ``start``
+   * - ``first_next``
+     - AOI22
+     - ``held_start ? next_op : held_first_insert``, to the flop's D
+     - ``start``, ``_008821_`` (``~next_op``), ``start_n``, QN
+   * - ``held_first_insert``
+     - SDFHx1
+     - the new register: the spare flop ``spare_86_sdfh`` under its own instance name
+     - D from ``first_next``; clock leaf ``clknet_leaf_93_clk_regs`` and position 281 of chain 9, as placed
+
+The change takes three NOR2, two INV, two AOI22 and one scan flop, against
+the estimate of section 12, because push, the key compare and both
+polarities of the held registers exist. ``make eco-metal-layout`` gives
+each gate, in the order of the change file (eco/rapla_cancel_metal.txt),
+the free spare of its type nearest to the cells it connects, with the emit
+condition first.
+
+This table gives the spares taken in the change's build and their
+Manhattan distance to the cells each gate connects. All lie in three
+groups of the cluster beside the cancel unit (groups 85, 86 and 92).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 18 46
+
+   * - Gate
+     - Spare
+     - Place (um)
+     - Distance to the cells connected (um)
+   * - ``push_n``
+     - ``spare_92_inv``
+     - 61.42, 194.00
+     - push driver 1.70
+   * - ``insert_only``
+     - ``spare_86_nor2``
+     - 60.70, 199.12
+     - new register 3.05, ``held_op`` driver 6.13
+   * - ``push_kept``
+     - ``spare_92_aoi22``
+     - 60.80, 194.00
+     - ``push_n`` 0.62, ``held_valid`` driver 2.40, ``insert_only`` 5.24, count cones 2.56 and 2.21
+   * - ``same_held``
+     - ``spare_92_nor2``
+     - 60.37, 194.26
+     - ``held_valid`` register 2.24, key compare 5.13
+   * - ``start``
+     - ``spare_85_nor2``
+     - 61.24, 203.72
+     - ``~step`` driver 3.16, ``same_held`` 10.31
+   * - ``start_n``
+     - ``spare_85_inv``
+     - 62.29, 203.99
+     - ``start`` 1.32
+   * - ``first_next``
+     - ``spare_85_aoi22``
+     - 60.80, 203.44
+     - ``start`` 0.70, ``u_input.data[0]`` 2.62, ``start_n`` 2.02, new register 6.18
+   * - ``held_first_insert``
+     - ``spare_86_sdfh``
+     - 63.21, 199.66
+     - the register of the all-layer build
+
+The change leaves 142 spare cells in the cluster (23 AOI22, 25 BUF, 23
+INV, 25 NAND2, 22 NOR2 and 24 scan flops) and all 462 of the spread groups,
+77 of each type (120, 131, 133 and 78 by quarter of the core from the
+south). They bound the next metal-only change, and the integration notes
+list them.
+
+The emit condition enters the one-cycle loop of the held-record compare.
+In the base (run final-abe327e, the flow's extraction), push arrives at
+853.0 ps at SS, clock insertion included, and its worst path reaches
+``count[1]`` with +522.5 ps. The change adds an inverter, an AOI22 and
+about 5 um of wire to that path, about 40 ps at SS. The start of a group
+adds two NOR2, an inverter and an AOI22 behind the key compare, whose
+output arrives at 808.1 ps. At FF the shortest new paths are the new
+register's own loop through ``first_next`` and the path from
+``u_input.data[0]``, on a gated clock leaf, into it; the base's nearest
+paths there hold +14.6 to +17.8 ps at the nets they read. In run
+metal-82818b7 (make eco-timing, the flow's extraction) the worst path through
+the new push has +475.1 ps at ``count[1]``, the new register's D pin
++532.1 ps at SS, and its worst hold at FF is +28.8 ps, from
+``u_input.data[0]``, so no hold repair was needed. The new nets need M2
+and M3 with V1 and V2 within the 10 um of the cluster, and the stage
+routes them there. The plan was checked by reading, by a reviewer who had
+no part in it, and the design review, section 7, gives the findings.
+
+17.3 Build
+----------
+
+``make eco-metal-layout`` builds the revision in its own results folder,
+build/flow/results/asap7/rapla_asm/eco_metal, under a stage key of its own
+that holds the base's and the ECO synthesis's keys and the content of its
+inputs. It compares the base's GDS with the mask record and stops on any
+difference. It then gives each gate its spare and connects it
+(flow/scripts/eco_metal.tcl), and proves the next state of every register
+against the patched RTL's synthesis (scripts/eco_cones.py).
+
+The changed nets are then routed again by the routed ECO of release 1.0
+in its metal-only form, on M2 and M3 only, with every other net held.
+Where an old via's M1 pad on a changed net reached past its pin, the pad
+stays as an M1 patch of the pin's present net. The checker's markers
+around the changed nets are compared with those of the base. The final
+report and GDS follow as in the base's final stage, and the GDS's masks
+are compared with the record.
+
+The stage has no hold step, since no new path needed one; a repair would
+take spare buffers only. ``make eco-metal-selftest`` shows that the start
+check refuses a base with one cell moved, together with the record's own
+self-test.
+
+17.4 Attempts and result
+------------------------
+
+Five routes of the changed nets were tried on the base's final database,
+each with the spare plan above. This table gives what each left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - Route of the changed nets
+     - Result
+   * - metal-a1
+     - routed again from scratch on M2 and M3
+     - 0 violations, no new checker marker; the M1 mask differs in 22
+       polygons (0.0042 um2), where new and removed vias' M1 pads reach
+       past their pins, and V3 to M5 lose the old wires of three nets
+   * - metal-a2
+     - as a1, with every old via onto a pin kept in place for the pin's
+       present net
+     - 7 M2 violations left: the kept vias of a spare's pins, joined by the
+       tie net's wire before, lie too close for separate nets
+   * - metal-a3
+     - the old wires kept, cut only beside the pins that left them, the
+       router joining the pieces and the new pins
+     - 6 to 11 new checker markers in three forms of the cut (short, end
+       of line and minimum area at the cut ends)
+   * - metal-a4
+     - as a1, every new via inside its pin, the old pads that reached past
+       their pins kept as M1 patches
+     - 13 M2 violations left at the pins of ``held_valid`` (``_051580_``)
+       after the router's 64 passes
+   * - metal-a5
+     - as a1, the old pads that reached past their pins kept as M1 patches
+     - 0 violations, no new checker marker; the M1 mask differs in 13
+       polygons (0.0024 um2), where new vias' pads reach past their pins
+       at the ends of 18 nm pin bars
+
+Run metal-a5's route is the stage's (run metal-82818b7 at commit
+82818b7). Every layer below M1 keeps its mask, and nine masks
+change: M1, V1, M2, V2, M3, V3, M4, V4 and M5. M1 changes in the 13
+polygons above, and V3 to M5 change where the old wires of ``_051654_``,
+``spare_86_low`` and ``spare_86_sdfh_scan`` above M3 were removed; V5 and
+every layer above are unchanged. The revision therefore needs a new M1
+mask as well as its via and upper metal masks, so it does not meet the
+plan's metal-only target, and the all-layer build of section 12 stays the
+delivered ECO revision. The miss is on the pending list.
+
+Two changes to the base would have avoided it. A spare whose pins carry
+vias inside the pin bars, placed and routed with the base to short M2
+stubs on free tracks, can be connected in M2 and above alone. A base
+routed with vias held inside their pins on M1 leaves every old pad inside
+its pin, so that vias can be removed and added without touching the M1
+mask. Keeping the old wires of the changed nets, which attempt a3 tried,
+would keep V3 to M5 as well.
+
+The sign-off run of metal-82818b7 ends SIGNOFF OPEN with 27 checks
+passing and two items open, both on the pending list: the frozen check's
+M1 layer, which counts the 18 new vias onto pins and kept patches, and the
+rate goal. Equivalence with the patched RTL's synthesis, the bench with
+the ECO expectations, gate-level simulation, the frozen check's base
+layers, placement, clock tree, ports, pins and outline, and the goal of no
+changed cell pass. Setup is +13.2 ps at SS and hold +1.8 ps at FF, the
+base's worst paths. The own checks pass: the floorplan check (265,269
+checks), the scan shift of 17 chains (13,096 flip-flops, the new register
+at position 281 of chain 9) with its self-test, and the four-state check
+on the patched RTL with its self-test.
+
+18 History
 ==========
 
 This table lists the releases of the design.

@@ -51,3 +51,21 @@ rapla_asm_eco,setup_slack_ns,0.013239
 rapla_asm_eco,synth_cells,62382
 rapla_asm_eco,timed_endpoints,57322
 rapla_asm_eco,wire_length_um,576173
+rapla_asm_eco_metal,bench_chain_cycles_per_kupdate,3201.29
+rapla_asm_eco_metal,bench_cycles_per_kupdate,3013.43
+rapla_asm_eco_metal,bench_workload_from_ns,4001.8
+rapla_asm_eco_metal,bench_workload_to_ns,31428
+rapla_asm_eco_metal,cell_area_um2,10873.7
+rapla_asm_eco_metal,core_area_um2,43076.6
+rapla_asm_eco_metal,die_area_um2,43300.6
+rapla_asm_eco_metal,eco_base_cells_changed,0
+rapla_asm_eco_metal,excepted_endpoints,1168
+rapla_asm_eco_metal,exceptions,14
+rapla_asm_eco_metal,hold_slack_ns,0.00182
+rapla_asm_eco_metal,max_delays_ns,1.111
+rapla_asm_eco_metal,period_ns,1.111
+rapla_asm_eco_metal,power_mw,82.0822
+rapla_asm_eco_metal,setup_slack_ns,0.013239
+rapla_asm_eco_metal,synth_cells,62382
+rapla_asm_eco_metal,timed_endpoints,57322
+rapla_asm_eco_metal,wire_length_um,575613
