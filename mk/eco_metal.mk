@@ -78,9 +78,9 @@ eco-metal-build:
 	@grep '^eco_cones: \(PASS\|FAIL\|next-state\)' $(ECO_METAL_WORK)/check.log
 
 # Changed nets routed again on M2 to the top layer, every other net held.
-# A new via lies inside its pin, and an old via's M1 pad that reached past
-# its pin stays as a patch, so that M1 keeps its mask. Checker markers are
-# judged against the base.
+# An old via's M1 pad that reached past its pin stays as a patch; a new
+# via's pad may still reach past its pin (ECO_METAL_VIA_IN_PIN above).
+# Checker markers are judged against the base.
 	@$(call eco_timed,route,$(MAKE) --no-print-directory eco-route ECO_ROUTE_ODB=$(ECO_METAL_WORK)/eco_placed.odb \
 	  ECO_ROUTE_NETS=$(ECO_METAL_WORK)/eco_route_nets.txt ECO_ROUTE_REF=$(ECO_METAL_BASE)/6_final.odb \
 	  ECO_ROUTE_WORK=$(ECO_METAL_WORK)/route \

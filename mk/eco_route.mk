@@ -8,7 +8,8 @@
 # violations, on a changed net left open, on a held net whose wiring
 # differs from the input, and on checker markers that the route added.
 # ECO_ROUTE_TOP_LAYER=LAYER keeps the changed nets at or below LAYER, and
-# ECO_ROUTE_METAL=1 keeps M1 as it is (a metal-only ECO).
+# ECO_ROUTE_METAL=1 keeps the old M1 via pads that reach past their pins
+# (a metal-only ECO).
 
 ECO_ROUTE_ODB     ?=
 ECO_ROUTE_REF     ?=

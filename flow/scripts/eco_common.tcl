@@ -61,8 +61,9 @@ proc rapla::is_spacer {inst} {
   return [expr { [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP} }]
 }
 
-# Instances, pins, ports and masters as lines for scripts/eco_cones.py
-proc rapla::write_netlist {path} {
+# Instances, pins, ports and masters as lines for scripts/eco_cones.py;
+# names maps an instance to the name written for it
+proc rapla::write_netlist {path {names {}}} {
   set block [ord::get_db_block]
   set stream [open $path w]
   puts $stream "U [$block getDbUnitsPerMicron]"
@@ -77,11 +78,15 @@ proc rapla::write_netlist {path} {
     set master [$inst getMaster]
     dict set masters [$master getName] $master
     lassign [$inst getLocation] x y
-    puts $stream "I [$inst getName] [$master getName] $x $y"
+    set name [$inst getName]
+    if { [dict exists $names $name] } {
+      set name [dict get $names $name]
+    }
+    puts $stream "I $name [$master getName] $x $y"
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-        puts $stream "C [$inst getName] [[$iterm getMTerm] getName] [$net getName]"
+        puts $stream "C $name [[$iterm getMTerm] getName] [$net getName]"
       }
     }
   }

@@ -293,19 +293,7 @@ if { $step == "edit" } {
   rapla::write_lines $work/eco_metal_spares.txt $report
   rapla::spares_left $block $work/eco_metal_spares_left.txt
   rapla::write_lines $work/eco_route_nets.txt [lsort [dict keys $touched]]
-  rapla::write_netlist $work/eco_netlist.txt
-  set stream [open $work/eco_netlist.txt]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  set stream [open $work/eco_netlist.txt w]
-  puts -nonewline $stream [join [lmap line $lines {
-    set fields [split $line " "]
-    if { [lindex $fields 0] in {I C} && [dict exists $registers [lindex $fields 1]] } {
-      lset fields 1 [dict get $registers [lindex $fields 1]]
-    }
-    join $fields " "
-  }] "\n"]
-  close $stream
+  rapla::write_netlist $work/eco_netlist.txt $registers
   write_db $work/eco_placed.odb
   foreach line $report {
     puts "ECO metal: $line"

@@ -384,9 +384,10 @@ if { $step == "route" } {
   read_def $work/eco_input.def
   set block [ord::get_db_block]
 
-  # A metal-only ECO (ECO_ROUTE_METAL) keeps M1 as it is: every new via lies
-  # inside its pin (via in pin on M1), and where an old via's M1 pad reached
-  # past its pin, the pad stays as an M1 patch of the pin's present net.
+  # A metal-only ECO (ECO_ROUTE_METAL) keeps each old via's M1 pad that
+  # reached past its pin as an M1 patch of the pin's present net, since M1
+  # is a base layer. New vias lie inside their pins only if via in pin on
+  # M1 is asked for (VIA_IN_PIN_MIN_LAYER and VIA_IN_PIN_MAX_LAYER).
   set metal [expr { [info exists ::env(ECO_ROUTE_METAL)] && $::env(ECO_ROUTE_METAL) != "" }]
   set patches {}
   if { $metal } {
