@@ -7,15 +7,16 @@
 # routed again, on M2 to ECO_METAL_TOP_LAYER, with every other wire held,
 # and the GDS is compared layer by layer with release 1.0's mask record.
 #
-# The stage starts only from a base whose GDS matches the record on every
-# layer. Its key holds the base's and the ECO synthesis's stamps and the
-# content of its inputs; while the key matches, the results are kept.
+# The stage starts from release 1.0's tape-out database (make base-tapeout)
+# and only if its GDS matches the record on every layer. Its key holds the
+# tape-out database's and the ECO synthesis's stamps and the content of its
+# inputs; while the key matches, the results are kept.
 
 ECO_METAL_VARIANT  := eco_metal
 ECO_METAL_RESULTS   = build/flow/results/asap7/rapla_asm/$(ECO_METAL_VARIANT)
 ECO_METAL_LOGS      = build/flow/logs/asap7/rapla_asm/$(ECO_METAL_VARIANT)
 ECO_METAL_WORK      = $(ECO_METAL_LOGS)/layout
-ECO_METAL_BASE      = build/flow/results/asap7/rapla_asm/base
+ECO_METAL_BASE      = $(TAPEOUT_RESULTS)
 ECO_METAL_CHANGE   := eco/rapla_cancel_metal.txt
 ECO_METAL_RECORD   := runs/mask_record_final_abe327e.txt
 ECO_METAL_TOP_LAYER := M3
@@ -36,17 +37,17 @@ ECO_METAL_INPUTS    = $(FLOW_COMMON) $(ECO_METAL_CHANGE) $(ECO_METAL_RECORD) flo
                       scripts/eco_cones.py scripts/mask_record.py mk/eco_route.mk
 ECO_METAL_SETTINGS  = ECO_METAL_TOP_LAYER=$(ECO_METAL_TOP_LAYER) ECO_METAL_CLUSTER_FIRST=$(ECO_METAL_CLUSTER_FIRST) \
                       ECO_METAL_VIA_IN_PIN=$(ECO_METAL_VIA_IN_PIN)
-ECO_METAL_ORFS      = $(ORFS) FLOW_VARIANT=$(ECO_METAL_VARIANT)
+ECO_METAL_ORFS      = $(ORFS) -j1 FLOW_VARIANT=$(ECO_METAL_VARIANT)
 ECO_METAL_ENV       = ECO_METAL_WORK=$(ECO_METAL_WORK) ECO_METAL_BASE_ODB=$(ECO_METAL_BASE)/6_final.odb \
                       ECO_METAL_CHANGE=$(ECO_METAL_CHANGE) ECO_METAL_CLUSTER_FIRST=$(ECO_METAL_CLUSTER_FIRST)
-MASK_RECORD         = $(PYTHON_EXE) scripts/mask_record.py
+MASK_RECORD         = $(or $(PYTHON_EXE),python3) scripts/mask_record.py
 
 .PHONY: eco-metal-layout eco-metal-masks eco-metal-selftest
 
 eco-metal-layout: private ECO_WORK = $(ECO_METAL_WORK)
-eco-metal-layout: final eco-synth
+eco-metal-layout: base-tapeout eco-synth
 	@hash=$$({ echo "$(TOOL_VERSIONS) $(ECO_METAL_ORFS) $(ECO_METAL_SETTINGS)"; \
-	  cat build/flow/stamps/final build/flow/stamps/eco_synth; sha256sum $(ECO_METAL_INPUTS); } | sha256sum | cut -c1-32); \
+	  cat $(TAPEOUT_STAMP) build/flow/stamps/eco_synth; sha256sum $(ECO_METAL_INPUTS); } | sha256sum | cut -c1-32); \
 	if [ -s $(ECO_METAL_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(ECO_METAL_STAMP) 2>/dev/null)" ]; then \
 	  echo "eco-metal-layout: inputs unchanged, kept $(ECO_METAL_RESULTS)"; \
 	else \

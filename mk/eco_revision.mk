@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------------
 # eco_revision.mk: ECO revision layout from the routed base
 # ----------------------------------------------------------------------------
-# The ECO revision is built on a copy of the base's routed 6_final.odb, and
-# no base stage runs again. Another base or work folder (a trial) is given
-# by the ECO_BASE* and ECO_WORK_HOME variables.
+# The ECO revision is built on a copy of release 1.0's tape-out database
+# (make base-tapeout), with the base synthesis of this checkout, which the
+# flow rebuilds byte for byte, and no base stage runs again. Another base
+# or work folder (a trial) is given by the ECO_BASE* and ECO_WORK_HOME
+# variables.
 
 ECO_VARIANT      ?= eco
 ECO_WORK_HOME    ?= build/flow
@@ -12,9 +14,9 @@ ECO_LOGS          = $(ECO_WORK_HOME)/logs/asap7/rapla_asm/$(ECO_VARIANT)
 ECO_STAMPS        = $(ECO_WORK_HOME)/stamps
 ECO_WORK          = $(ECO_LOGS)/layout
 
-ECO_BASE         ?= $(ECO_WORK_HOME)/results/asap7/rapla_asm/base
+ECO_BASE         ?= $(TAPEOUT_RESULTS)
 ECO_BASE_ODB     ?= $(ECO_BASE)/6_final.odb
-ECO_BASE_SYNTH   ?= $(ECO_BASE)/1_2_yosys.v
+ECO_BASE_SYNTH   ?= $(ECO_WORK_HOME)/results/asap7/rapla_asm/base/1_2_yosys.v
 ECO_BASE_SDC     ?= $(ECO_BASE)/6_final.sdc
 ECO_COUNT_ODB    ?= $(ECO_RESULTS)/6_final.odb
 
@@ -22,7 +24,10 @@ ECO_CORES        ?= 4
 ECO_FREE_GB      ?= 10
 ECO_COUNT_MAX    ?= 200
 
-ECO_ORFS          = $(ORFS) WORK_HOME=$(ECO_WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT)
+# ORFS's targets given together run one after another (-j1), also when make
+# signoff builds both ECO revisions side by side under make -j2, whose job
+# slots would otherwise run synthesis before its canonical RTL exists
+ECO_ORFS          = $(ORFS) -j1 WORK_HOME=$(ECO_WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_SYNTH_INPUTS  = $(FLOW_COMMON) flow/scripts/synth.tcl flow/scripts/scan_swap.tcl \
                     constraints/rapla_asm_func.sdc
 
@@ -70,7 +75,7 @@ eco-synth: eco-rtl
 	fi
 
 # ---------------------------------------------------------------- layout
-eco-layout: eco-synth
+eco-layout: eco-synth base-tapeout
 	@for file in $(ECO_BASE_ODB) $(ECO_BASE_SYNTH) $(ECO_BASE_SDC); do \
 	  test -s $$file || { echo "eco-layout: FAIL, $$file does not exist"; exit 1; }; \
 	done

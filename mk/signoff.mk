@@ -4,7 +4,9 @@
 # make signoff rebuilds every stage whose inputs changed and signs off every
 # level: the 900 MHz base, its ECO revision on all layers (eco-layout) and
 # in metal and via masks only (eco-metal-layout), and the 1.0 GHz speed
-# grade. The speed grade is built beside the 900 MHz levels, its log in
+# grade. The base built here is compared with release 1.0's mask record
+# (base-record), and both ECO builds start from release 1.0's tape-out
+# database (base-tapeout). The speed grade is built beside the 900 MHz levels, its log in
 # build/signoff_1ghz.log, and the two detailed routes take turns (ROUTE_LOCK
 # in the Makefile). Once the base is final, the two ECO builds are made side
 # by side. Each level then gets the sign-off command and the project's own
@@ -36,6 +38,8 @@ signoff:
 
 signoff-900: final
 	@status=0; \
+	$(MAKE) --no-print-directory base-record || status=1; \
+	$(MAKE) --no-print-directory base-tapeout || status=1; \
 	$(MAKE) --no-print-directory -k -j2 signoff-eco-builds || status=1; \
 	signoff run signoff/rapla_asm.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/rapla_asm_eco.toml --record -j $(SIGNOFF_CORES) || status=1; \

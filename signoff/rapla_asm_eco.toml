@@ -12,7 +12,8 @@ odb   = "build/flow/results/asap7/rapla_asm/eco/6_final.odb"
 gds   = "build/flow/results/asap7/rapla_asm/eco/6_final.gds"
 
 # ---------------------------------------------------------------- frozen layout
-# The ECO is made on the routed base database. The ports, the clock tree, the
+# The ECO is made on release 1.0's tape-out database (make base-tapeout,
+# tapeout/base_1.0). The ports, the clock tree, the
 # pins, the outline and the placement of every base cell stay as they were,
 # with these exceptions, each written by make eco-layout (spacers that give
 # way to the new gates are not counted as changes):
@@ -24,7 +25,7 @@ gds   = "build/flow/results/asap7/rapla_asm/eco/6_final.gds"
 #   _104114_ _104115_       that drive nothing once the count registers take
 #   _104116_                their new cones, removed (eco_removed.txt)
 [frozen]
-start  = "build/flow/results/asap7/rapla_asm/base/6_final.odb"
+start  = "build/flow/results/asap7/rapla_asm/base_1.0/6_final.odb"
 keep   = ["ports", "clock_tree", "pins", "outline", "placement"]
 except = ["u_sort_path.u_cancel.held_first_insert*", "spare_86_sdfh",
           "_098597_", "_098598_", "_104114_", "_104115_", "_104116_"]

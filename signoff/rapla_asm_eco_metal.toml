@@ -18,14 +18,15 @@ odb   = "$layout/6_final.odb"
 gds   = "$layout/6_final.gds"
 
 # ---------------------------------------------------------------- frozen layout
-# The change is made on the base's final database from its spare cells.
+# The change is made from the spare cells of release 1.0's tape-out
+# database (make base-tapeout, tapeout/base_1.0).
 # Every instance keeps its name, master, place and orientation, and the
 # clock tree, ports, pins and outline stay. The changed nets are routed
 # again on M2 and M3 (make eco-metal-layout), and their old wires go, which
 # reached M5; V5 and every layer above are held, and so is M1, which the
 # specification keeps with the layers below it.
 [frozen]
-start  = "build/flow/results/asap7/rapla_asm/base/6_final.odb"
+start  = "build/flow/results/asap7/rapla_asm/base_1.0/6_final.odb"
 keep   = ["base_layers", "ports", "clock_tree", "pins", "outline", "placement"]
 layers = ["M1", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
