@@ -1849,8 +1849,10 @@ Under the host rule of the interface specification, section 8, the trace
 comparison between them may show only the block reads that the ECO saves and
 the no-op counts that follow from them.
 
-``make eco-layout`` makes the layout ECO on the base's final database. It
-synthesizes the patched RTL, finds the registers whose next state differs
+``make eco-layout`` makes the layout ECO on the base's final database,
+since commit 795e381 release 1.0's tape-out database as ``make
+base-tapeout`` restores it (section 17.1). It synthesizes the patched
+RTL, finds the registers whose next state differs
 (``u_output.count[0]`` and ``count[1]`` of the cancel unit) and the one it
 adds, copies the changed cones into the database, gives the new register
 the place, clock leaf and scan position of the spare flip-flop
@@ -2234,6 +2236,17 @@ These weaknesses are known and not resolved.
    its pin as an M1 patch that the router does not see, and the checker's
    markers on the spliced block judge it; in run metal-82818b7 none was
    new.
+#. The flow does not rebuild the base byte for byte in every run: global
+   placement hands out the slots of the cells that its timing-driven
+   repair removed in an order of the tool's own, and the clock-gate copies
+   made after it take their ids from that order (section 17.1). Run
+   rel-0fd1575 gave a base with other wiring from the same stage keys.
+   The ECO builds therefore start from the kept tape-out database, and a
+   base rebuilt in a clean checkout is
+   judged by ``make base-record``. The fix that this points to is a flow
+   that gives the ids a fixed order there, for instance by reading the
+   placed design into a new database through DEF. It was not tried, and
+   it would give a base other than release 1.0's.
 #. The read-only TT session that judged the grade's clock pin slew ahead
    of sign-off (run records, section 2.24) is a stand-in used only to set
    the pending list; it matched sign-off's figure on four databases.
@@ -2795,10 +2808,40 @@ changes both. The record holds 42 layers.
 The metal-only build starts only from a base whose GDS matches the record
 in drawing and mask on every layer, and its changed masks are listed
 against the record. A layer below M1 with another mask fails the stage.
+
 A rebuild of the base from a clean checkout of commit 49885f4 (run
 rebuild-49885f4) gave the databases of final-abe327e byte for byte at the
 flow's eight threads, and its GDS matches the record on all 42 layers
-(run records, section 2.27).
+(run records, section 2.27). A second rebuild, ``make signoff`` in a clean
+checkout of commit 0fd1575 (run rel-0fd1575), did not. Its stage keys up to
+the route were those of rebuild-49885f4, and synthesis, floorplan and pin
+placement gave the same bytes. Global placement gave the same log,
+placement and connectivity, but another database: the placer's
+timing-driven repair removes and adds buffers, and the slots of the removed
+cells were handed out again in another order, so that 120 of the 352
+clock-gate copies that the flow adds after it (section 5.3) took other
+instance and net ids. The pins of the copies' nets then came in another
+order, and from the route on the wiring differed throughout. Four more
+runs of that step alone gave a third database three times, two of them
+with address randomization off, and release 1.0's database once, in a run
+whose hook also wrote the database at its start (run records, section
+2.29). The order is the tool's own and is fixed neither by the stage key
+nor by the thread count, so the flow does not promise a base that is
+release 1.0's byte for byte.
+
+The base's tape-out database is therefore kept in the repository,
+tapeout/base_1.0: the final DEF, from which the final stage streams the
+GDS, and the final SDC of run final-abe327e, xz-compressed, with their
+SHA-256. ``make base-tapeout`` unpacks them, reads the DEF with the kit's
+LEFs into a database, streams the GDS as the final stage does and compares
+it with the record, which it must match on every layer; it matches on all
+42. Both ECO builds start from this database since commit 795e381, and
+``make base-record`` compares a base built in a checkout with the record.
+The DEF holds no supply rules for the cells that an ECO adds, so the
+restore step adds the two of the power grid's script (commit 9cdf8c6).
+Made from the tape-out database in a clean checkout, the metal-only build
+gave run metal-82818b7's GDS and the all-layer build run eco-a42b6a5's, on
+every layer, in drawing and mask (run records, sections 2.29 and 2.30).
 
 17.2 Spare plan
 ---------------
