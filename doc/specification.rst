@@ -2242,11 +2242,15 @@ These weaknesses are known and not resolved.
    made after it take their ids from that order (section 17.1). Run
    rel-0fd1575 gave a base with other wiring from the same stage keys.
    The ECO builds therefore start from the kept tape-out database, and a
-   base rebuilt in a clean checkout is
-   judged by ``make base-record``. The fix that this points to is a flow
-   that gives the ids a fixed order there, for instance by reading the
-   placed design into a new database through DEF. It was not tried, and
-   it would give a base other than release 1.0's.
+   base rebuilt in a clean checkout is judged by ``make base-record``. The
+   fix that this points to is a flow that gives the ids a fixed order
+   there, for instance by reading the placed design into a new database
+   through DEF. It was not tried, and it would give a base other than
+   release 1.0's.
+#. ``make views-base`` still writes the base's hand-off views from the
+   base built in the checkout, which in a clean checkout may be another
+   layout than release 1.0's; the tape-out database is not yet one of the
+   views' sources.
 #. The read-only TT session that judged the grade's clock pin slew ahead
    of sign-off (run records, section 2.24) is a stand-in used only to set
    the pending list; it matched sign-off's figure on four databases.
