@@ -37,7 +37,10 @@ STAMPS         := $(WORK_HOME)/stamps
 # platform's own bar.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
-ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS's targets given together run one after another (-j1), also under a
+# make -jN of the user's or make signoff's -j2, whose job slots would
+# otherwise start a step before the one it reads has written its output.
+ORFS            = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(WORK_HOME) \
                   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
                   $(ORFS_ARGS)
@@ -59,9 +62,9 @@ FLOW_COMMON     = flow/config.mk flow/scripts/setup.tcl $(GRADE_INPUTS)
 SYNTH_INPUTS    = $(FLOW_COMMON) $(RTL_FILES) flow/scripts/synth.tcl flow/scripts/scan_swap.tcl \
                   constraints/rapla_asm_func.sdc
 FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/scripts/floorplan.tcl flow/scripts/macro_place.tcl \
-                  flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/pdn_pins.tcl
+                  flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/supply.tcl flow/scripts/pdn_pins.tcl
 GLOBAL_INPUTS  = $(FLOW_COMMON) flow/scripts/io_place.tcl flow/scripts/global_place_post.tcl \
-                  flow/scripts/spare_cells.tcl flow/scripts/scan_stitch.tcl
+                  flow/scripts/spare_cells.tcl flow/scripts/scan_stitch.tcl $(TIE_RECORD)
 PLACE_INPUTS   = $(FLOW_COMMON) flow/scripts/detail_place_post.tcl $(GRADE_PLACE)
 CTS_INPUTS     = $(FLOW_COMMON) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/scan_order.tcl \
                   flow/scripts/cts_sram.tcl flow/scripts/cts_arrivals.tcl $(GRADE_CTS)

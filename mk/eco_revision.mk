@@ -24,10 +24,7 @@ ECO_CORES        ?= 4
 ECO_FREE_GB      ?= 10
 ECO_COUNT_MAX    ?= 200
 
-# ORFS's targets given together run one after another (-j1), also when make
-# signoff builds both ECO revisions side by side under make -j2, whose job
-# slots would otherwise run synthesis before its canonical RTL exists
-ECO_ORFS          = $(ORFS) -j1 WORK_HOME=$(ECO_WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_ORFS          = $(ORFS) WORK_HOME=$(ECO_WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_SYNTH_INPUTS  = $(FLOW_COMMON) flow/scripts/synth.tcl flow/scripts/scan_swap.tcl \
                     constraints/rapla_asm_func.sdc
 

@@ -23,9 +23,9 @@ TAPEOUT_LOGS     = build/flow/logs/asap7/rapla_asm/$(TAPEOUT_VARIANT)
 TAPEOUT_STAMP    = build/flow/stamps/base_tapeout
 TAPEOUT_RECORD  := runs/mask_record_final_abe327e.txt
 TAPEOUT_INPUTS   = $(TAPEOUT_ARCHIVE)/6_final.def.xz $(TAPEOUT_ARCHIVE)/6_final.sdc.xz \
-                   $(TAPEOUT_ARCHIVE)/SHA256SUMS flow/scripts/tapeout_restore.tcl $(TAPEOUT_RECORD) \
+                   $(TAPEOUT_ARCHIVE)/SHA256SUMS flow/scripts/tapeout_restore.tcl flow/scripts/supply.tcl $(TAPEOUT_RECORD) \
                    scripts/mask_record.py
-TAPEOUT_ORFS     = $(ORFS) -j1 WORK_HOME=build/flow FLOW_VARIANT=$(TAPEOUT_VARIANT) NUM_CORES=1
+TAPEOUT_ORFS     = $(ORFS) WORK_HOME=build/flow FLOW_VARIANT=$(TAPEOUT_VARIANT) NUM_CORES=1
 
 .PHONY: base-tapeout base-tapeout-build base-record
 

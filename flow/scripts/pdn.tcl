@@ -3,8 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # ---------------------------------------------------------------- nets
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+source flow/scripts/supply.tcl
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 

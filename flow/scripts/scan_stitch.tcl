@@ -87,9 +87,20 @@ while { [llength $loads] > $enable_fanout } {
 }
 global_connect
 
-# Tie cells left with nothing to drive go
-set tie_nets [lsort -unique $tie_nets]
+# Tie cells left with nothing to drive go. The order of removal decides
+# which slots the objects made after it take (a removed object's slot is
+# the next one handed out), and with them the order of pins on nets from
+# here to the route, so it is fixed: that of the level's record,
+# flow/tie_order/<level>.txt, read off its released build, or with
+# TIE_ORDER=id the nets' id order (for a level with no released build, and
+# to make a record). Sorting the object handles, whose text holds memory
+# addresses, gave another order, and another base, in some runs of the same
+# stage key.
+set removable [dict create]
 foreach net $tie_nets {
+  if { [dict exists $removable [$net getName]] } {
+    continue
+  }
   set loads 0
   set ties {}
   foreach iterm [$net getITerms] {
@@ -100,12 +111,52 @@ foreach net $tie_nets {
     }
   }
   if { $loads == 0 && [llength [$net getBTerms]] == 0 } {
-    foreach tie $ties {
-      odb::dbInst_destroy $tie
-    }
-    odb::dbNet_destroy $net
+    dict set removable [$net getName] [list [$net getId] $net $ties]
   }
 }
+set tie_record flow/tie_order/[regsub {^config} [file rootname [file tail $::env(DESIGN_CONFIG)]] rapla_asm].txt
+if { [info exists ::env(TIE_ORDER)] && $::env(TIE_ORDER) == "id" } {
+  set tie_record ""
+}
+if { $tie_record != "" } {
+  if { ![file readable $tie_record] } {
+    utl::error FLW 910 "no tie order record $tie_record (TIE_ORDER=id removes the tie cells in net id order)"
+  }
+  set stream [open $tie_record r]
+  set order {}
+  foreach line [split [read $stream] \n] {
+    if { ![regexp {^\s*(#|$)} $line] } {
+      lappend order [string trim $line]
+    }
+  }
+  close $stream
+  if { [lsort $order] ne [lsort [dict keys $removable]] } {
+    utl::error FLW 909 "the unused tie nets are not those of $tie_record"
+  }
+  set how "in the order of $tie_record"
+} else {
+  set order [lmap pair [lsort -integer -index 0 [lmap {name entry} $removable { list [lindex $entry 0] $name }]] {
+    lindex $pair 1
+  }]
+  set how "in net id order"
+}
+set removed {}
+foreach name $order {
+  lassign [dict get $removable $name] id net ties
+  set line [list $name $id]
+  foreach tie $ties {
+    lappend line [$tie getName] [$tie getId]
+    odb::dbInst_destroy $tie
+  }
+  odb::dbNet_destroy $net
+  lappend removed $line
+}
+if { [info exists ::env(TIE_ORDER_OUT)] && $::env(TIE_ORDER_OUT) != "" } {
+  set stream [open $::env(TIE_ORDER_OUT) w]
+  puts $stream [join $removed \n]
+  close $stream
+}
+puts "Tie cells: [llength $removed] unused tie nets removed with their cells, $how"
 
 # ---------------------------------------------------------------- registers
 set core_flops {}

@@ -13,10 +13,9 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(TAPEOUT_DEF)
 
-# The supply rules of flow/scripts/pdn.tcl, which a database keeps and a
-# DEF does not: the ECO's global_connect ties the cells it adds by them
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+# The power grid's supply rules, which a database keeps and a DEF does
+# not: the ECO's global_connect ties the cells it adds by them
+source flow/scripts/supply.tcl
 
 set block [ord::get_db_block]
 set insts [llength [$block getInsts]]
