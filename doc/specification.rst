@@ -2236,21 +2236,19 @@ These weaknesses are known and not resolved.
    its pin as an M1 patch that the router does not see, and the checker's
    markers on the spliced block judge it; in run metal-82818b7 none was
    new.
-#. The flow does not rebuild the base byte for byte in every run: global
-   placement hands out the slots of the cells that its timing-driven
-   repair removed in an order of the tool's own, and the clock-gate copies
-   made after it take their ids from that order (section 17.1). Run
-   rel-0fd1575 gave a base with other wiring from the same stage keys.
-   The ECO builds therefore start from the kept tape-out database, and a
-   base rebuilt in a clean checkout is judged by ``make base-record``. The
-   fix that this points to is a flow that gives the ids a fixed order
-   there, for instance by reading the placed design into a new database
-   through DEF. It was not tried, and it would give a base other than
-   release 1.0's.
-#. ``make views-base`` still writes the base's hand-off views from the
-   base built in the checkout, which in a clean checkout may be another
-   layout than release 1.0's; the tape-out database is not yet one of the
-   views' sources.
+#. The order in which the placement hook removes unused tie cells is, for
+   each level, a record of its released build (section 17.1): an order of
+   memory addresses in that run, kept so that the level rebuilds as
+   released, not a rule. A level with no released build takes net id order
+   (``TIE_ORDER=id``), and a change that alters the set of unused tie
+   nets stops the stage (FLW-0909) until a new record is made, which
+   releases the level's layout anew.
+#. ``make views-base`` writes the base's hand-off views from the base
+   built in the checkout, not from the kept tape-out database. Since commit
+   463b92b the rebuild follows release 1.0's (run rel-463b92b gave its
+   databases through the ECO stage), but the views target does not
+   compare the base with the mask record itself; ``make signoff`` does,
+   through ``make base-record``.
 #. The read-only TT session that judged the grade's clock pin slew ahead
    of sign-off (run records, section 2.24) is a stand-in used only to set
    the pending list; it matched sign-off's figure on four databases.
@@ -2819,19 +2817,38 @@ flow's eight threads, and its GDS matches the record on all 42 layers
 (run records, section 2.27). A second rebuild, ``make signoff`` in a clean
 checkout of commit 0fd1575 (run rel-0fd1575), did not. Its stage keys up to
 the route were those of rebuild-49885f4, and synthesis, floorplan and pin
-placement gave the same bytes. Global placement gave the same log,
-placement and connectivity, but another database: the placer's
-timing-driven repair removes and adds buffers, and the slots of the removed
-cells were handed out again in another order, so that 120 of the 352
-clock-gate copies that the flow adds after it (section 5.3) took other
-instance and net ids. The pins of the copies' nets then came in another
-order, and from the route on the wiring differed throughout. Four more
-runs of that step alone gave a third database three times, two of them
-with address randomization off, and release 1.0's database once, in a run
-whose hook also wrote the database at its start (run records, section
-2.29). The order is the tool's own and is fixed neither by the stage key
-nor by the thread count, so the flow does not promise a base that is
-release 1.0's byte for byte.
+placement gave the same bytes. Global placement gave the same placement
+and connectivity, but 120 of the 352 clock-gate copies that the flow adds
+after it (section 5.3) took other instance and net ids, the pins of their
+nets then came in another order, and from the route on the wiring
+differed throughout (run records, section 2.29).
+
+The cause lay in the flow's placement hook, not in the placer: two runs of
+the grade's placement step gave the same database at the start of the
+hook byte for byte. The hook's scan stitch removes the 145 tie cells that
+drive nothing once the SE pins are on scan_en, and it removed them in the
+order of a text sort of their nets' object handles, whose text is the
+object's memory address. Each removal puts the cell's and the net's slots
+at the head of their free lists, the copies made next take them, and the
+databases that the flow writes keep that order. Since commit 463b92b the
+hook removes the tie cells in a fixed order, that of the level's record in
+flow/tie_order. ``make tie-order-record`` reads each record off the
+released build's global placement database: it runs the hook in net id
+order on a database taken at the start of the hook, finds the slots that
+the objects made after the removals hold in the released build, and then
+requires the hook with the new record to give every instance, pin and net
+the released build's id and the same free lists. It does so for release
+1.0's base and for the grade build that the working checkout kept under
+release 1.1's stage keys (whose bytes the run of record's, not kept, may
+or may not share), and in net id order it does not. Three runs of the
+placement step side by side, two of the base and one of the grade, gave
+those databases byte for byte (run records, section 2.31). In the release
+run rel-463b92b, ``make signoff`` in a clean checkout of commit 463b92b,
+the base gave final-abe327e's databases byte for byte from synthesis
+through the ECO stage, and the grade gave the cached grade build's through
+its final stage and signed off with release 1.1's figures; the base's
+later stages and its compare with the record had not run when this was
+written (run records, section 2.32).
 
 The base's tape-out database is therefore kept in the repository,
 tapeout/base_1.0: the final DEF, from which the final stage streams the
