@@ -2246,7 +2246,7 @@ These weaknesses are known and not resolved.
 #. ``make views-base`` writes the base's hand-off views from the base
    built in the checkout, not from the kept tape-out database. Since commit
    463b92b the rebuild follows release 1.0's (run rel-463b92b gave its
-   databases through the ECO stage), but the views target does not
+   final database and DEF byte for byte), but the views target does not
    compare the base with the mask record itself; ``make signoff`` does,
    through ``make base-record``.
 #. The read-only TT session that judged the grade's clock pin slew ahead
@@ -2845,10 +2845,11 @@ placement step side by side, two of the base and one of the grade, gave
 those databases byte for byte (run records, section 2.31). In the release
 run rel-463b92b, ``make signoff`` in a clean checkout of commit 463b92b,
 the base gave final-abe327e's databases byte for byte from synthesis
-through the ECO stage, and the grade gave the cached grade build's through
-its final stage and signed off with release 1.1's figures; the base's
-later stages and its compare with the record had not run when this was
-written (run records, section 2.32).
+through the final stage, whose DEF and SDC match the tape-out database's
+sums, and the grade gave the cached grade build's through its final stage
+and signed off with release 1.1's figures; the compare of the base's GDS
+with the record had not run when this was written (run records, section
+2.32).
 
 The base's tape-out database is therefore kept in the repository,
 tapeout/base_1.0: the final DEF, from which the final stage streams the
