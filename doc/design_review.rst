@@ -714,7 +714,7 @@ for both. This table gives them.
        scripts/mask_record.py). The metal-only stage starts only from a
        base that matches it on every layer, and the changed masks are
        listed against it.
-     - runs/mask_record_final_abe327e.txt and its self-test (run mask-49885f4); the start check of every metal run; the base rebuild, run rebuild-49885f4, which matched the record on all 42 layers; the rebuild of run rel-0fd1575, which did not (specification, section 17.1), after which both ECO builds start from the kept tape-out database, which make base-tapeout compares with the record, with its self-test (commit 795e381); the tie removal order of the placement hook, fixed since commit 463b92b, and the release run rel-463b92b, which gave final-abe327e's databases byte for byte through the final stage, with the tape-out database's DEF and SDC, while its GDS compare with the record had not run when this was written
+     - runs/mask_record_final_abe327e.txt and its self-test (run mask-49885f4); the start check of every metal run; the base rebuild, run rebuild-49885f4, which matched the record on all 42 layers; the rebuild of run rel-0fd1575, which did not (specification, section 17.1), after which both ECO builds start from the kept tape-out database, which make base-tapeout compares with the record, with its self-test (commit 795e381); the tie removal order of the placement hook, fixed since commit 463b92b, and the release run rel-463b92b, which gave final-abe327e's databases byte for byte through the final stage, with the tape-out database's DEF and SDC, and whose make base-record matched the record on all 42 layers
    * - ME-2
      - The fallback made the all-layer build the delivered ECO revision if
        the spares could not meet the limits. The rate goal is one of those

@@ -2246,9 +2246,14 @@ These weaknesses are known and not resolved.
 #. ``make views-base`` writes the base's hand-off views from the base
    built in the checkout, not from the kept tape-out database. Since commit
    463b92b the rebuild follows release 1.0's (run rel-463b92b gave its
-   final database and DEF byte for byte), but the views target does not
+   final database and DEF byte for byte, and its GDS matched the mask
+   record on every layer), but the views target does not
    compare the base with the mask record itself; ``make signoff`` does,
    through ``make base-record``.
+#. ``make eco-layout``, the all-layer ECO build, has no stage key: each
+   ``make signoff`` makes it again from the tape-out database (about 20
+   minutes), where the metal-only build is kept by its key. Run
+   rel-463b92b made it twice in one folder, with the same GDS both times.
 #. The read-only TT session that judged the grade's clock pin slew ahead
    of sign-off (run records, section 2.24) is a stand-in used only to set
    the pending list; it matched sign-off's figure on four databases.
@@ -2846,10 +2851,11 @@ those databases byte for byte (run records, section 2.31). In the release
 run rel-463b92b, ``make signoff`` in a clean checkout of commit 463b92b,
 the base gave final-abe327e's databases byte for byte from synthesis
 through the final stage, whose DEF and SDC match the tape-out database's
-sums, and the grade gave the cached grade build's through its final stage
-and signed off with release 1.1's figures; the compare of the base's GDS
-with the record had not run when this was written (run records, section
-2.32).
+sums, and its GDS matches the record on all 42 layers (``make
+base-record``); the grade gave the cached grade build's databases through
+its final stage, and every level's sign-off gave the verdicts and figures
+of releases 1.0 and 1.1 (run records, section 2.32). Commit 463b92b is
+release 1.2 (section 18).
 
 The base's tape-out database is therefore kept in the repository,
 tapeout/base_1.0: the final DEF, from which the final stage streams the
@@ -3123,3 +3129,17 @@ This table lists the releases of the design.
        rate goal alone, with setup met by +12.3 ps at 1000 ps. Commit
        b03630e first held the grade, with run route-1ghz-703670d open on
        setup and on the clock pin slew at TT.
+   * - 1.2
+     - 463b92b
+     - The ECO revision built a second time in metal and via masks only,
+       ``rapla_asm_eco_metal``, from the spare cells of release 1.0's base
+       (run metal-82818b7), and the base's tape-out database kept in
+       tapeout/base_1.0. The placement hook removes unused tie cells in a
+       recorded order, so that the base rebuilds as taped out. ``make
+       signoff`` in a clean checkout of 463b92b (run rel-463b92b) built
+       every level; the base matches release 1.0's mask record on all 42
+       layers, and the base, the all-layer ECO revision and the grade end
+       SIGNOFF OPEN on the rate goal alone with the figures of releases
+       1.0 and 1.1. The metal-only build ends SIGNOFF OPEN on the rate goal
+       and on its M1 mask (13 small polygons at new via pads), so the
+       all-layer build stays the delivered ECO revision.

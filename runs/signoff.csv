@@ -47,7 +47,7 @@ rapla_asm_eco,hold_slack_ns,0.001816
 rapla_asm_eco,max_delays_ns,1.111
 rapla_asm_eco,period_ns,1.111
 rapla_asm_eco,power_mw,82.0917
-rapla_asm_eco,setup_slack_ns,0.013239
+rapla_asm_eco,setup_slack_ns,0.013238
 rapla_asm_eco,synth_cells,62382
 rapla_asm_eco,timed_endpoints,57322
 rapla_asm_eco,wire_length_um,576173
@@ -65,7 +65,7 @@ rapla_asm_eco_metal,hold_slack_ns,0.00182
 rapla_asm_eco_metal,max_delays_ns,1.111
 rapla_asm_eco_metal,period_ns,1.111
 rapla_asm_eco_metal,power_mw,82.0822
-rapla_asm_eco_metal,setup_slack_ns,0.013239
+rapla_asm_eco_metal,setup_slack_ns,0.013238
 rapla_asm_eco_metal,synth_cells,62382
 rapla_asm_eco_metal,timed_endpoints,57322
 rapla_asm_eco_metal,wire_length_um,575613
