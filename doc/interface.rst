@@ -409,7 +409,8 @@ to the three rules of this table.
        ``upd_credit`` pulses seen are at most 256.
    * - H2
      - The first update of batch k+2 is sent only after the summary of batch
-       k has been taken. Pointers may be sent at any time.
+       k has been taken. Pointers may be sent at any time. A pointer
+       never waits behind an update that this rule holds.
    * - H3
      - A pointer index is nonzero, names a block that is in no chain, and is
        sent once. The engine does not check this.
@@ -434,9 +435,9 @@ block merger and all writes of the batch have their responses. When a summary
 is offered, all blocks that its batch changed have been written. ``sts_valid``
 and ``sts_data`` stay until the summary is taken, except at a core reset.
 
-``sts_busy`` is high from the cycle after an update is taken until the cycle
-after the last summary owed has been taken. It is also high while any AXI4
-transaction is outstanding, and from a core reset until the configuration
+``sts_busy`` is high from the cycle after an update is taken, and low from the
+cycle after the last summary owed has been taken. It is also high while any
+AXI4 transaction is outstanding, and from a core reset until the configuration
 has arrived. It is registered. While it is low the engine holds no update, no
 batch and no memory transaction.
 
@@ -557,11 +558,12 @@ and kind, as this table gives.
      - any
      - The frame passes with its hop count less one and its data unchanged.
 
-Each word leaves on ``ring_out`` two ``ring_clk`` cycles after it arrived on
-``ring_in``, so frames leave back to back in the order they came. Frames take
-effect in arrival order, and a read returns the value left by the frames
-before it. A response leaves with hop count 63, and would be taken as a
-request by the 64th station after this one.
+A word that the station takes from ``ring_in`` at a ``ring_clk`` edge is on
+``ring_out`` for the next station to take at the second edge after it, so
+frames leave back to back in the order they came. Frames take effect in
+arrival order, and a read returns the value left by the frames before it. A
+response leaves with hop count 63, and would be taken as a request by the 64th
+station after this one.
 
 5.3 Registers
 -------------
@@ -612,7 +614,9 @@ All registers are 32 bits wide. This table gives the register map.
      - RO
      - 0
      - Bit 0: a commit is waiting or a transfer is in progress. Bit 1: the
-       core has acknowledged the last transfer.
+       core has acknowledged the last transfer. It clears when the next
+       transfer starts, so 3 is read while a commit waits behind an
+       acknowledged transfer.
    * - 0x07
      - ``SNAPSHOT``
      - WO
@@ -648,13 +652,13 @@ the four base registers. For a request of the core with no commit waiting it
 leaves the holding register as it is, so the transfer carries the last
 committed bases. When the station has had no commit since its last ring
 reset, it loads zero bases instead. The holding register is never reset.
-The station then raises its request. The core takes the transfer, copying the holding
-register and raising its acknowledge, while the sort path and the block path
-hold no record, batch, memory transaction or owed summary. It takes the
-transfer at once when it has had no configuration since its last reset. The
-station drops its request when it sees the acknowledge and sets
-``CONFIG_STATUS`` bit 1. The core drops the acknowledge when it sees the
-request low.
+The station then raises its request. The core takes the transfer, copying the
+holding register and raising its acknowledge, while the sort path and the
+block path hold no record, batch or memory transaction. A summary waiting on
+``sts_data`` does not hold the transfer back. It takes the transfer at once
+when it has had no configuration since its last reset. The station drops its
+request when it sees the acknowledge and sets ``CONFIG_STATUS`` bit 1. The
+core drops the acknowledge when it sees the request low.
 
 Base register writes take effect only at a commit, also across core resets.
 After a core reset the core receives the last committed configuration, not
@@ -682,49 +686,77 @@ into its counter holding register at one ``clk`` edge and raises its
 acknowledge. The station copies all eight counters at one ``ring_clk`` edge
 and drops its request, and ``SNAP_STATUS`` bit 0 then falls. A write to
 ``SNAPSHOT`` during a snapshot is remembered and served by one further
-snapshot. The counters of one snapshot are a sample of one ``clk`` cycle, and
-they are read once ``SNAP_STATUS`` reads 0. This table defines them.
+snapshot. The counters of one snapshot are read once ``SNAP_STATUS`` reads 0.
+
+Each counter follows events at the pins. Its lag is the number of ``clk``
+edges from the edge at which the event is seen at the pins to the first load
+that counts it. A handshake is seen at the edge at which it completes, and a
+summary offered or an ``upd_credit`` pulse at the first edge at which
+``sts_valid`` or ``upd_credit`` is high for it. This table gives the
+counters.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 22 10 60
+   :widths: 8 20 8 46 18
 
    * - Addr
      - Name
      - Width
      - Counts
+     - Lag
    * - 0x10
      - ``BLOCKS_READ``
      - 32
-     - Blocks read, home and chain reads.
+     - Blocks read, home and chain reads, at the AR handshake.
+     - 2
    * - 0x11
      - ``BLOCKS_WRITTEN``
      - 32
-     - Blocks written.
+     - Blocks written, at the AW handshake.
+     - 2
    * - 0x12
      - ``SPLITS``
      - 32
-     - Splits, equal to the pointers taken.
+     - Splits, equal to the pointers taken, at the ``upd_credit`` pulse.
+     - 0
    * - 0x13
      - ``BATCHES``
      - 32
-     - Batches whose summary has been formed.
+     - Summaries formed, when each is offered. A summary formed while the
+       one before it is offered can count before its own offer.
+     - 1 at most
    * - 0x14
      - ``UPDATES``
      - 32
-     - Updates taken in. Free-block records are not counted.
+     - Updates taken in, at the ingress handshake. Free-block records are
+       not counted.
+     - 2 or more
    * - 0x15
      - ``CHAIN_READS``
      - 32
-     - Reads of blocks other than home blocks.
+     - Reads of blocks other than home blocks, at the AR handshake.
+     - 2
    * - 0x16
      - ``AXI_ERRORS``
      - 16
-     - Read beats and write responses that were not OKAY.
+     - Read beats and write responses that were not OKAY, at the R and B
+       handshakes.
+     - 3 or more for a read beat, 3 for a write response
    * - 0x17
      - ``FREE_COUNT``
      - 9
-     - Pointers in the free list, 0 to 256.
+     - Pointers in the free list, 0 to 256. A pointer counts from its
+       ingress handshake, and no longer from the edge before its
+       ``upd_credit`` pulse.
+     - 2 or more
+
+Two counters can lag by many cycles while the engine stalls. ``UPDATES``
+counts an update when it leaves the two-record input buffer, where up to two
+taken updates wait uncounted while the run former has no room (section 3.1).
+``AXI_ERRORS`` counts a read beat when it leaves the two-beat read buffer,
+where beats wait while the merger reads staging. A pointer starts to count
+in ``FREE_COUNT`` when it leaves the input buffer, so it can also wait there
+uncounted.
 
 The counters count from the last core reset and wrap around. A snapshot
 taken while ``sts_busy`` is low agrees with the summaries since that reset,
@@ -881,7 +913,10 @@ This table covers requests that meet on one register or on a handshake.
      - The old or the new value of that register. A set read after
        ``SNAP_STATUS`` reads 0 belongs to one snapshot.
    * - Commit or snapshot while the core is in reset
-     - The transfer waits for the core and completes after its reset.
+     - The transfer waits for the core and completes after its reset. A
+       commit written after the station has started the transfer for the
+       core's request is served by one further transfer once both paths
+       are idle.
 
 7 Resets
 ========
@@ -907,14 +942,15 @@ in this table. The specification, section 8.2, derives them.
      - 4 ``ring_clk`` cycles and 8 ``clk`` cycles
      - The third ``ring_clk`` edge.
 
-The reset of each domain takes effect at the third edge of its clock after
-the pin falls. Until then the ports of that domain work as before, and a
-transfer can still complete. Where a pin changes close to an edge, either
-transition can take one edge more. The station reads ``ring_in`` from the
-third ``ring_clk`` edge after ``ring_rst_n`` rises and ignores the words
-before it. Because the ring has no ready signal, a controller whose release
-of ``ring_rst_n`` is not synchronous to ``ring_clk`` starts its first frame
-at the fourth edge.
+The reset of each domain takes effect at the third edge of its clock after the
+pin falls. Until then the ports of that domain work as before, and a transfer
+can still complete. A handshake at the third edge completes at the pins, and
+the reset drops it. Where a pin changes close to an edge, either transition
+can take one edge more. The station reads ``ring_in`` from the third
+``ring_clk`` edge after ``ring_rst_n`` rises and ignores the words before it.
+Because the ring has no ready signal, a controller whose release of
+``ring_rst_n`` is not synchronous to ``ring_clk`` starts its first frame at
+the fourth edge.
 
 7.2 Ports in reset
 ------------------

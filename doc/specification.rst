@@ -299,12 +299,13 @@ allocation order. The read engine issues the home read at the head of the
 queue. A token at the head holds every later home read until all writes of
 its batch have their responses (section 3.5).
 
-A chain read uses the read slot of the entry that the merger is working on.
-That slot is free once the merger has loaded the block it held, so a chain
-read allocates no entry. The merger requests the chain read when the
-membership rule moves past the last block read from memory, and then waits
-for it. The early chain read of the architecture plan is not built, as
-section 14 gives.
+A chain read uses the read slot and ID of the entry that holds the update that
+reaches the chain block, the home entry or a continuation entry. The slot is
+free by then, because the merger has loaded the home block and a continuation
+entry reads nothing, so a chain read allocates no entry. The merger requests
+the chain read when the membership rule moves past the last block read from
+memory, and then waits for it. The early chain read of the architecture plan
+is not built, as section 14 gives.
 
 A chain read goes to the AR channel ahead of any queued home read and is
 never held by the barrier. It belongs to the batch in the merger, whose home
@@ -759,7 +760,9 @@ order. This table gives the two phases.
 In phase 1 no batch is cut, every update is applied, no update is a no-op,
 no record is removed by the cancel unit, and both revisions give the same
 result. Phase 2 starts after phase 1 has been checked, with a core reset, a
-new memory image and newly committed bases.
+new memory image and newly committed bases. Phase 2 runs unchanged in the
+ECO revision, where its inserts of present edges break H4 with the outcome
+of the interface specification, section 8.1.
 
 Each figure is the number of cycles from the first accepted update of batch
 2 to the first accepted update of batch 10, times 1,000, divided by 8,192.
@@ -1387,8 +1390,8 @@ The block has two clocks. This table gives them.
      - 10 ns
      - Ring station, ring side of both handshakes, ring reset synchronizer.
 
-``ring_clk`` has no fixed phase to ``clk``. Both pins enter on the north
-edge.
+``ring_clk`` runs at 5000 ps or slower, at any phase to ``clk``. Both pins
+enter on the north edge.
 
 7.2 Clock tree
 --------------
@@ -2074,10 +2077,10 @@ for the reason stated.
    * - Change
      - Reason
      - Section
-   * - ``MERGE_WAYS`` is 12 instead of 16.
-     - 12 is the smallest value that sorts a batch in two passes and so
-       keeps the rate. 8 ways would come nearer the cell target but misses
-       the limit.
+   * - ``MERGE_WAYS`` is 8 instead of 16.
+     - Of the accepted 8 to 16 ways, 8 gives the placed count nearest
+       50,000 cells, since even 8 ways places about 63,000. A batch then
+       takes three passes.
      - 5.2
    * - A home entry parks 14 updates and a continuation entry 15.
      - The merger needs the vertex of each home entry, and the 512-bit
