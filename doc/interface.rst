@@ -750,7 +750,7 @@ counters.
        ``upd_credit`` pulse.
      - 2 or more
 
-Two counters can lag by many cycles while the engine stalls. ``UPDATES``
+Three counters can lag by many cycles while the engine stalls. ``UPDATES``
 counts an update when it leaves the two-record input buffer, where up to two
 taken updates wait uncounted while the run former has no room (section 3.1).
 ``AXI_ERRORS`` counts a read beat when it leaves the two-beat read buffer,
