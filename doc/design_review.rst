@@ -115,8 +115,8 @@ The first review gave the nine findings in this table.
        is issued when the merger reaches it and costs a memory round trip.
        Rule H2 passes the late summary on to the host, so the one chain
        read in the window of the throughput workload adds about 110 cycles
-       and raises ``cycles_per_kupdate`` from 2,000 to 2,013.4, above the
-       limit of 2,000. The chain-heavy phase gives 2,205.4. Open.
+       and raises ``cycles_per_kupdate`` from 3,000 to 3,013.4, above the
+       limit of 3,000. The chain-heavy phase gives 3,205.4. Open.
      - splits for the result, workload (both phases) for the rate
    * - DR-8
      - 16 inserts to one vertex. The 16th found no place, a second entry
@@ -186,8 +186,10 @@ The second review gave the four cases in this table.
        two reserved entries served only stalled writes, and batch k did not
        end, so the barrier did not lift.
      - high
-     - A chain read uses the read slot of the entry being merged, which is
-       free once its block is loaded, and never allocates an entry.
+     - A chain read uses the read slot and ID of the entry that holds the
+       update reaching the chain block, the home entry or a continuation
+       entry. The slot is free by then, so a chain read never allocates an
+       entry.
        Continuation entries are allocated in order like any entry
        (specification, section 3.2).
      - staging model (staging_chain_needs_entry); the splits run, case
@@ -456,12 +458,6 @@ This table gives the runs behind these cases and their result lines.
 No case fails. The port takes up to 20 updates of the next batch before a
 run buffer is free, while the interface specification, section 3.1, lets an
 update leave the input buffer only when a run buffer can take its batch.
-Several statements of the specification still describe the 12-way build.
-They are the ``MERGE_WAYS`` of 12 and the two passes in section 1, the
-steady state in section 4.2, the tag widths in section 4.3, the throughput
-limit of 2,000 and the figure of 2,013.4 in sections 4.4 and 4.5, and the
-four node levels in section 11.3. At eight ways the tree has three node
-levels, the sign-off limit is 3,000, and the workload run gives 3,013.4.
 
 6 Speed grade budget
 ====================

@@ -5,7 +5,7 @@ Rapla-ASM documents
 Rapla-ASM is the batched adjacency-update sort-merge engine of the
 graph-database offload accelerator. It applies batches of edge inserts and
 deletes to adjacency lists in DDR5, one engine per DDR5-7200 subchannel, on
-ASAP7 at 900 MHz with 13 SRAM macros and a merge tree of 12 ways.
+ASAP7 at 900 MHz with 13 SRAM macros and a merge tree of 8 ways.
 
 The block is described by four documents, listed in this table.
 

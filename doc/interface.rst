@@ -1068,8 +1068,11 @@ running on its configuration. This table gives what is seen afterwards.
 
 When both domains are reset, the outcomes of sections 7.3 and 7.4 combine.
 The station has no commit after the ring reset, so the core receives zero
-bases and becomes ready. The bases must be written and committed, and
-``CONFIG_STATUS`` must read 2, before the first update is sent.
+bases and becomes ready, unless it takes the transfer for its request before
+the ring reset or as the ring reset cuts it (section 7.6). The core then has
+the earlier bases, and ``CONFIG_STATUS`` reads 0. The bases must be written
+and committed, and ``CONFIG_STATUS`` must read 2, before the first update is
+sent.
 
 7.6 Reset during a transfer between clocks
 ------------------------------------------
