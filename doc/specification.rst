@@ -2002,14 +2002,16 @@ Unit benches of the sort path, the block path and the infrastructure give the
 figures of sections 4.1, 4.6, 8.4 and 11.3. The Murphi models of section 3.7
 check the ordering in the block path.
 
-The sort path's invariants are checked in every run of the testbench by
-checker modules bound into the RTL (tb/rapla_asm_checks.sv), which leave the
-RTL as it is. Each check is armed at the first clock edge after one at which
-its unit's reset was high, so that the power-up contents are never judged,
-and a check that fires stops the run. ``make checks`` runs the twelve
+The sort path's invariants, and two rules at the ports of the top, are
+checked in every run of the testbench by checker modules bound into the RTL
+(tb/rapla_asm_checks.sv), which leave the RTL as it is. Each check is armed
+at the first clock edge after one at which its unit's reset was high, so
+that the power-up contents are never judged, and a check that fires stops
+the run. ``make checks`` runs the twelve
 testbench runs of the base revision, of the ECO revision and of the speed
-grade with the checks bound, and a self-test in which one planted fault for
-each check must fire that check alone. Sign-off's own bench runs do not
+grade with the checks bound, and a self-test in which each planted fault
+must fire its check alone: one for each check, and a second for home_read,
+whose two rules each have one. Sign-off's own bench runs do not
 bind them, since sign-off fails a bench that reaches inside the design. The
 checks are given in this table.
 
@@ -2058,11 +2060,37 @@ checks are given in this table.
    * - bank_access
      - Run buffer ports (2)
      - No bank is written in a cycle in which a leaf is granted a read of it.
+   * - home_read
+     - Top
+     - Each home read carries the ID of the staging entry that section 3.1
+       allocates to its vertex, and a batch's home reads all come before its
+       summary. The check reduces the updates taken at ``upd_*`` by the rules
+       of section 2.2 (with the ECO rule under ``+revision=eco``), takes
+       entries in order from 0 after a core reset, one home entry for each
+       vertex with a record, a continuation entry at its 15th, 30th and each
+       further fifteenth record, and one for the batch-end token, and expects
+       the home read of each vertex in that order. A read is taken as the
+       next home read when its address is that vertex's home block under the
+       configured edge base, which the check reads in the core.
+   * - scan_tie
+     - Top
+     - ``scan_out`` reads 0 (section 9.2). In the final netlist a scan output
+       follows the last register of its chain, so sign-off's bench, which
+       also runs on netlists, cannot check this.
 
 A batch field five to seven ahead of another reads as one to three behind it
 modulo 8, so tag_spread sees such a leaf only while a field between the two
 is live. size_queue checks the storage limit of four sizes, while rule H2
 lets at most two batches wait.
+
+home_read and scan_tie check rules that sign-off's bench runs do not: the
+testbench files belong to the set that ``signoff lock`` compares and stay as
+they are, and scan_tie does not hold on the final netlist. A fault that only
+these two checks catch, such as a home entry taken as full below 14 updates
+(the bench's memory image and summaries stay right, and only the read IDs
+and the timing change) or a scan output driven high in the RTL, therefore
+passes sign-off's bench, coverage and mutants items and fails ``make
+checks``.
 
 14 Changes to the architecture plan
 ===================================

@@ -1,5 +1,6 @@
 // ----------------------------------------------------------------------------
-// rapla_asm_checks.sv: sort path invariants bound into the RTL
+// rapla_asm_checks.sv: sort path invariants and two port rules, bound into
+// the RTL
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -525,6 +526,178 @@ module rapla_check_bank_access #(
 endmodule
 
 // ----------------------------------------------------------------------------
+// home_read: top
+// ----------------------------------------------------------------------------
+// Every home read carries the ID of the staging entry that the parker
+// allocates to its vertex (specification, section 3.1), and the home reads of
+// a batch all come before its summary. The check reduces the updates taken
+// at the ingress port as section 2.2 gives, with the ECO rule under
+// +revision=eco, and takes entries in order from 0 after a core reset: one
+// home entry for each vertex with a record, a continuation entry at the
+// vertex's 15th, 30th and each further fifteenth record, and one entry for
+// the batch-end token. A read is the next home read when its address is the
+// home block of the next vertex under the configured edge base, which the
+// check reads in the core; any other read is a chain read.
+
+module rapla_check_home_read (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        upd_valid,
+  input  logic        upd_ready,
+  input  logic [63:0] upd_data,
+  input  logic        sts_valid,
+  input  logic        sts_ready,
+  input  logic        axi_arvalid,
+  input  logic        axi_arready,
+  input  logic [5:0]  axi_arid,
+  input  logic [39:0] axi_araddr,
+  input  logic [39:6] edge_base
+);
+
+  localparam int BATCH_LIMIT  = 1024;
+  localparam int CONTINUATION = 15;
+
+  logic active;
+  bit   fired = 1'b0;
+
+  rapla_check_arm #(.NAME("home_read")) u_arm (.clk(clk), .rst(rst), .fired(fired), .active(active));
+
+  typedef struct {
+    int unsigned batch;
+    logic [23:0] vertex;
+    logic [5:0]  entry;
+  } home_t;
+
+  bit          eco = 1'b0;
+  logic [1:0]  ops [logic [55:0]];   // first operation in bit 1, latest in bit 0
+  int          batch_size = 0;
+  int unsigned batches    = 0;
+  int unsigned summaries  = 0;
+  int unsigned next_entry = 0;
+  home_t       expected [$];
+  longint      matched    = 0;
+
+  initial begin
+    string revision;
+    if ($value$plusargs("revision=%s", revision) || $value$plusargs("rev=%s", revision)) begin
+      eco = revision == "eco";
+    end
+  end
+
+  function automatic void take_vertex(input logic [23:0] vertex, input int count);
+    expected.push_back('{batch: batches, vertex: vertex, entry: 6'(next_entry)});
+    next_entry = (next_entry + 1 + count / CONTINUATION) % 64;
+  endfunction
+
+  // The records of a batch in key order, so in ascending source order.
+  function automatic void close_batch();
+    logic [55:0] key;
+    logic [23:0] vertex;
+    int          count;
+    count  = 0;
+    vertex = '0;
+    if (ops.first(key)) begin
+      do begin
+        if (!(eco && ops[key] == 2'b10)) begin
+          if (count > 0 && key[55:32] != vertex) begin
+            take_vertex(vertex, count);
+            count = 0;
+          end
+          vertex = key[55:32];
+          count  = count + 1;
+        end
+      end while (ops.next(key));
+    end
+    if (count > 0) begin
+      take_vertex(vertex, count);
+    end
+    next_entry = (next_entry + 1) % 64;
+    ops.delete();
+    batch_size = 0;
+    batches    = batches + 1;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [55:0] key;
+    if (rst) begin
+      ops.delete();
+      expected.delete();
+      batch_size = 0;
+      batches    = 0;
+      summaries  = 0;
+      next_entry = 0;
+    end else begin
+      if (axi_arvalid && axi_arready && expected.size() > 0
+          && axi_araddr == {edge_base + 34'(expected[0].vertex), 6'd0}) begin
+        if (active && axi_arid != expected[0].entry) begin
+          $error("check home_read: home read of vertex %0d (address %h, batch %0d) with ID %0d, its staging entry is %0d",
+                 expected[0].vertex, axi_araddr, expected[0].batch, axi_arid, expected[0].entry);
+          fired <= 1'b1;
+        end
+        void'(expected.pop_front());
+        matched = matched + 1;
+      end
+      if (sts_valid && sts_ready) begin
+        if (active && expected.size() > 0 && expected[0].batch <= summaries) begin
+          $error("check home_read: summary of batch %0d before the home read of vertex %0d (entry %0d, batch %0d)",
+                 summaries, expected[0].vertex, expected[0].entry, expected[0].batch);
+          fired <= 1'b1;
+        end
+        summaries = summaries + 1;
+      end
+      if (upd_valid && upd_ready && !upd_data[63]) begin
+        key = {upd_data[55:32], upd_data[31:0]};
+        if (ops.exists(key)) begin
+          ops[key][0] = upd_data[56];
+        end else begin
+          ops[key] = {upd_data[56], upd_data[56]};
+        end
+        batch_size = batch_size + 1;
+        if (upd_data[62] || batch_size == BATCH_LIMIT) begin
+          close_batch();
+        end
+      end
+    end
+  end
+
+  final begin
+    if ($test$plusargs("checks_report")) begin
+      $display("CHECK NOTE home_read %m: %0d home reads matched, %0d batches since the last core reset",
+               matched, batches);
+    end
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// scan_tie: top
+// ----------------------------------------------------------------------------
+// The RTL ties every scan output low, and the flow stitches the chains to
+// them (specification, section 9.2). In the final netlist a scan output
+// follows the last flip-flop of its chain, so sign-off's bench, which also
+// runs on netlists, cannot require 0 there, and this check of the RTL does.
+
+module rapla_check_scan_tie (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [16:0] scan_out
+);
+
+  logic active;
+  bit   fired = 1'b0;
+
+  rapla_check_arm #(.NAME("scan_tie")) u_arm (.clk(clk), .rst(rst), .fired(fired), .active(active));
+
+  always @(posedge clk) begin
+    if (active && scan_out !== 17'd0) begin
+      $error("check scan_tie: scan_out reads %b, not 0", scan_out);
+      fired <= 1'b1;
+    end
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
 // Binds
 // ----------------------------------------------------------------------------
 
@@ -634,4 +807,25 @@ bind rapla_runbuf_port rapla_check_bank_access #(
   .grant_1      (bank_grant[1]),
   .grant_2      (bank_grant[2]),
   .grant_3      (bank_grant[3])
+);
+
+bind rapla_asm rapla_check_home_read u_check_home_read (
+  .clk          (clk),
+  .rst          (rst),
+  .upd_valid    (upd_valid),
+  .upd_ready    (upd_ready),
+  .upd_data     (upd_data),
+  .sts_valid    (sts_valid),
+  .sts_ready    (sts_ready),
+  .axi_arvalid  (axi_arvalid),
+  .axi_arready  (axi_arready),
+  .axi_arid     (axi_arid),
+  .axi_araddr   (axi_araddr),
+  .edge_base    (cfg_edge_base)
+);
+
+bind rapla_asm rapla_check_scan_tie u_check_scan_tie (
+  .clk          (clk),
+  .rst          (rst),
+  .scan_out     (scan_out)
 );

@@ -29,6 +29,9 @@ package rapla_checks_fault;
   bit bank_slot    = 1'b0;
   bit bank_closed  = 1'b0;
   bit bank_access  = 1'b0;
+  bit scan_tie     = 1'b0;
+  bit entry_full   = 1'b0;
+  bit home_address = 1'b0;
 
 endpackage
 
@@ -60,6 +63,9 @@ module rapla_checks_fault_select;
         "bank_slot":    rapla_checks_fault::bank_slot    = 1'b1;
         "bank_closed":  rapla_checks_fault::bank_closed  = 1'b1;
         "bank_access":  rapla_checks_fault::bank_access  = 1'b1;
+        "scan_tie":     rapla_checks_fault::scan_tie     = 1'b1;
+        "entry_full":   rapla_checks_fault::entry_full   = 1'b1;
+        "home_address": rapla_checks_fault::home_address = 1'b1;
         default:        $fatal(1, "unknown fault %s", fault);
       endcase
       $display("FAULT %s planted", fault);

@@ -22,7 +22,8 @@ FAULTS = "tests/checks/rapla_checks_faults.sv"
 PROJECT_MODELS = ["tb/models/fakeram7_64x256.v"]
 KIT_MODELS = ["fakeram_256x64.v", "fakeram7_256x32.v"]
 CHECKS = ["tag_spread", "queue_fill", "leaf_fill", "former_group", "former_run",
-          "size_queue", "buffer_reuse", "bank_fill", "bank_access"]
+          "size_queue", "buffer_reuse", "bank_fill", "bank_access", "home_read",
+          "scan_tie"]
 RUN_LIMIT = 600
 ERROR = re.compile(r"%Error: .*check (\w+):(.*)")
 REPORT = re.compile(r"^CHECK REPORT (\w+) (\S+) (\d+)$")
@@ -86,6 +87,15 @@ SELFTEST = [
     ("bank_access", "bank_access", "is written while leaves", "+test=workload", "rapla_runbuf_port.v",
      "    assign wanted = read_wanted;",
      "    assign wanted = read_wanted & {4{~FAULT}};"),
+    ("scan_tie", "scan_tie", "not 0", "+test=workload", "rapla_asm.v",
+     "    assign scan_out = 17'd0;",
+     "    assign scan_out = FAULT ? 17'd1 : 17'd0;"),
+    ("entry_full", "home_read", "its staging entry is", "+test=workload", "rapla_parker.v",
+     "  assign entry_full  = entry_home ? (count == 4'd14) : (count == 4'd15);",
+     "  assign entry_full  = entry_home ? ((count == 4'd14) ^ FAULT) : (count == 4'd15);"),
+    ("home_address", "home_read", "before the home read", "+test=workload", "rapla_axi_read.v",
+     "  assign offset       = chain_valid ? chain_index : {4'd0, home_vertex};",
+     "  assign offset       = chain_valid ? chain_index : {4'd0, home_vertex} + {27'd0, FAULT};"),
 ]
 
 
