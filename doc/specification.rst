@@ -2011,7 +2011,7 @@ the run. ``make checks`` runs the twelve
 testbench runs of the base revision, of the ECO revision and of the speed
 grade with the checks bound, and a self-test in which each planted fault
 must fire its check alone: one for each check, and a second for home_read,
-whose two rules each have one. Sign-off's own bench runs do not
+so that each of its two rules fires once. Sign-off's own bench runs do not
 bind them, since sign-off fails a bench that reaches inside the design. The
 checks are given in this table.
 
@@ -2086,11 +2086,11 @@ lets at most two batches wait.
 home_read and scan_tie check rules that sign-off's bench runs do not: the
 testbench files belong to the set that ``signoff lock`` compares and stay as
 they are, and scan_tie does not hold on the final netlist. A fault that only
-these two checks catch, such as a home entry taken as full below 14 updates
-(the bench's memory image and summaries stay right, and only the read IDs
-and the timing change) or a scan output driven high in the RTL, therefore
-passes sign-off's bench, coverage and mutants items and fails ``make
-checks``.
+these two checks catch, such as a home entry taken as full at every count
+but 14 (the bench's memory image and summaries stay right, and only the read
+IDs and the timing change) or a scan output driven high in the RTL,
+therefore passes sign-off's bench runs, and sign-off's mutants item counts
+it as a survivor when it is drawn, while ``make checks`` fails.
 
 14 Changes to the architecture plan
 ===================================
